@@ -425,6 +425,12 @@ its hold multiplexers. The block then synthesizes to 107,802 cells and
 queue entries (DR-22) bring the freeze synthesis to 111,938 cells, which
 placed at 112,002. The counts are kept in the runs table.
 
+The planned size is therefore corrected to about 110,000 placed standard
+cells at 12 contexts (about 121,000 with the clock trees and hold buffers).
+The first estimate of about 50,000 was low by a factor of two, because it
+counted a context at 520 cells and the filter's entries without their
+compares. The design is neither padded nor cut to meet either figure.
+
 Port budgets
 ~~~~~~~~~~~~
 

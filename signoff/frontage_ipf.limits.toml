@@ -93,3 +93,10 @@ min = 2000
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: 52% starting utilization of the freeze synthesis,
+# core 250.29 x 166.86 um (1.5:1) in a die of 256.77 x 171.18 um
+[[goal]]
+figure = "die_area_um2"
+min = 43900
+max = 43960

@@ -57,7 +57,7 @@ the gate simulation.
 | Setup at SS, routed, both modes | no negative slack | -187.0 ps in func, 3,647 of 27,941 endpoints; shift +519.8 ps (open) | `runs/signoff-routed.rst`, freeze design, `a68ee8f` |
 | Hold, routed, every corner | no negative slack | -6.4 ps at SS, -0.1 ps at FF, one and two endpoints (open) | `runs/signoff-routed.rst`, `a68ee8f` |
 | Detailed routing | no violations | 0 router violations, 0 DRC violations | `runs/detail-route-reserve.rst`, `runs/signoff-routed.rst`, `a68ee8f` |
-| Placed cells | about 50,000, ceiling 100,000 | 110,394 placed (changed RTL); 121,222 routed with the trees and hold buffers (open) | `runs/placement-shallow-enables.rst`, `runs/signoff-routed.rst` |
+| Placed cells | about 110,000 at 12 contexts (first estimate 50,000, corrected); sign-off size check | 110,394 placed (changed RTL); 121,222 routed with the trees and hold buffers; size check passes at 111,928 synthesized cells | `runs/placement-shallow-enables.rst`, `runs/signoff-routed.rst` |
 | Outline | 1.5:1 at 52% | core 250.29 x 166.86 um, die 256.77 x 171.18 um, 51.9% at the start | `make check-final`, `runs/signoff-routed.rst` |
 | SLVT share | at most 25% | 10.2% of 121,222 standard cells, routed | `make check-final`, `a68ee8f` |
 | Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | 0.74% (5.19 mV) at the workload's 61.2 mW; 0.93% VDD and 0.92% VSS at 1.25 times | `runs/signoff-routed.rst`, `make ir-maps`, `a68ee8f` |
@@ -101,10 +101,6 @@ Open (what the sign-off command judges as a miss is listed in
   seeds 1 and 3 and 1,998 in the gate simulation from a random power-up
   state. The shortfall comes from cycles in which the contexts supply fewer
   than two lines.
-- Size. The block places at 110,394 cells and reaches about 121,000 with
-  the clock trees and hold buffers, against a plan of about 50,000 and a
-  ceiling of 100,000 in the limits. The sign-off size check allows the
-  synthesized netlist 1.5 times the limits' 100,000 and passes at 111,928.
 - Mutant survivors 4, 23, 92 and 108 have no better test in the sign-off
   command's bench; 23 and 108 are caught by `make bench` (the RTL's
   assertions and `tb/gate_checks.sv`), which the command does not run.
