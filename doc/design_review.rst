@@ -6,7 +6,8 @@ requirements and the plan, and each fault below was shown with a concrete
 failing case. A second review of the plan against the requirements found
 DR-15 to DR-19. The workload run found DR-20, and a review of the three-lane
 change that fixed it found DR-21 to DR-23. A sweep of the workload run over
-seeds found DR-24. The plan and the interface
+seeds found DR-24. The clock-tree runs found DR-25 to DR-27, and a review of
+the history read change (DR-27) found DR-28 to DR-30. The plan and the interface
 specification carry every fix. The last column names the testbench run (``+test=NAME``) or the flow run that
 covers the fault, and the runs table in ``runs/`` gives its latest result.
 
@@ -149,3 +150,23 @@ covers the fault, and the runs table in ``runs/`` gives its latest result.
      - medium
      - The counts come from a balanced tree of four-line groups giving at least one, two or three lines, with the opening line's own bit read beside it, so the counts without it are a final choice among the three.
      - ``workload``, ``contexts``, run ``placement-shallow-enables``
+   * - DR-27
+     - After the trees and global route the history read into the contexts missed setup by up to 190 ps at SS. The data path alone was about 933 ps against the 909 ps period: SRAM read 240 ps, wire to the bank multiplexer about 100 ps and about 590 ps of logic (count tree, first-record compare and the buffer update), before any skew.
+     - high
+     - A footprint record's type gives its line count (01 one line, 11 two, 00 three or more), formed by the recorder when it writes the record, so no count runs on the read data. The first-record check compares the record in the scheduler, beside the bank multiplexer, against a copy of the trigger's line registered with the read, and sends one bit. The trigger line is cleared at the context's registered offset. The plan budgets the logic after the SRAM output at about half the period.
+     - ``workload``, ``streams``, ``index``, ``contexts``; the clock-tree and global-route run of the changed RTL
+   * - DR-28
+     - Review of DR-27: with the count tree gone, the path into ``check_failed`` (region and offset compare in each context) stays at about -173 ps, so the change alone does not close the read.
+     - high
+     - The compare moved to the scheduler beside the bank multiplexer (see DR-27), against a line registered from the lookup or from the granted context.
+     - the clock-tree and global-route run of the changed RTL
+   * - DR-29
+     - Review of DR-27: the context still took only type 01 as a footprint, so a first record of two or more lines failed its check and any later one ended the stream.
+     - high
+     - Every type except 10 is a footprint. The scheduler decodes the stream-break type once per port and the contexts take that bit.
+     - ``streams``, ``workload``, ``pacing``
+   * - DR-30
+     - Review of DR-27: after a failed first-record check whose record lacks the trigger offset's bit, the loaded lines count one more than the registered counts, and the ``count_matches_lines`` assertion stops the run, although no line reaches a port.
+     - medium
+     - The assertion holds only for a context whose check has not failed, which is the only case in which its lines are offered.
+     - ``workload``, ``wrap`` and ``contexts``, which each stopped on the assertion without the qualification

@@ -40,14 +40,21 @@ new region every cycle, one record is written every cycle.
 
 A record is 64 bits:
 
-======= ======= ===============================================
+======= ======= ==========================================================
 Bits    Field   Meaning
-======= ======= ===============================================
+======= ======= ==========================================================
 [41:0]  region  region address, line[45:4]
 [57:42] lines   footprint, bit n set for offset n
 [61:58] first   offset of the line that opened the region
-[63:62] type    01 footprint, 10 stream break (00 and 11 unused)
-======= ======= ===============================================
+[63:62] type    footprint of 01 one line, 11 two lines, 00 three or more;
+                10 stream break
+======= ======= ==========================================================
+
+The type of a footprint record gives its line count, which the recorder
+forms from the closing region when it registers the write. A replay context
+reading the record then needs no count of its own (see the history read
+stage below). The opening line is always set, so a record holds one line
+fewer without it.
 
 A BREAK transfer (see the interface specification) closes every open region,
 oldest first and one per cycle, and then writes a stream-break record, whose
@@ -348,16 +355,33 @@ a gate that passes every edge and that the timer treats as never opening. A
 recorder region's gate is open when the ingress register holds a MISS,
 before the bounds check, and the entry is open or is the tail; the region's
 registers then load or add a line on the exact terms. A filter entry's gate
-follows the fill pointer and the pending verdict, which are registers. Each
+follows a register that marks the entries which the pending lines replace,
+decoded a cycle ahead from the verdict and the next fill pointer. Each
 of the first two rules has an assertion that no write falls outside the
 gate's enable.
 
-A record's line counts ("at least one line", "at least two lines", each
-also without the opening line) come from a tree of four-line groups that
-gives "at least one, two or three" of the whole record, beside a read of the
-opening line's own bit; the counts without the opening line are then a final
-choice between those three. This keeps the history read into the contexts'
-count registers short.
+History read stage
+~~~~~~~~~~~~~~~~~~
+
+A record is read from its bank at edge 3 and must be in its context's
+buffer at edge 4, because the trigger path has no edge to spare. At SS the
+SRAM's clock-to-output is about 240 ps and the wire from a bank to the bank
+multiplexer about 100 ps, and the capture takes about 20 ps of setup, 27 ps
+of uncertainty and some 45 ps of on-chip variation. The logic after the SRAM
+output, the multiplexer and the broadcast to the contexts included, is
+therefore held to about half the period (450 ps) at equal clock arrival.
+
+Three things keep it there. The line counts that go with a record come from
+its type field (two bits) instead of a count of its footprint. The
+first-record check compares the record with the trigger's line in the
+scheduler, beside the bank multiplexer, against a copy registered with the
+read (from the lookup for the trigger's own reads, or from the granted
+context), and only the one-bit result goes out to the contexts. The trigger
+line is cleared from the first record at the context's registered trigger
+offset, which equals the record's first-line field whenever the check
+passes; when it fails, no line of the record is offered. Inside a context
+the lines that stay after the cycle's takes and the place that a load can
+take are formed first, so the load's lines meet them at the final gate.
 
 Sizes and margins
 -----------------

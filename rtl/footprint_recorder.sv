@@ -38,7 +38,10 @@ module footprint_recorder (
 
     localparam logic [1:0] IDLE = 2'd0;
 
-    localparam logic [1:0] TYPE_FOOTPRINT = 2'b01;
+    // A footprint's type gives its line count, so that a replay context needs no count of its own on a read.
+    localparam logic [1:0] TYPE_ONE_LINE = 2'b01;
+    localparam logic [1:0] TYPE_TWO_LINES = 2'b11;
+    localparam logic [1:0] TYPE_MORE_LINES = 2'b00;
     localparam logic [1:0] TYPE_BREAK = 2'b10;
 
     // Open regions, oldest at head
@@ -162,6 +165,32 @@ module footprint_recorder (
     end
 
     // Record write
+    // Bit k of closing_at_least is set when the closing region holds more than k lines.
+    logic [15:0] closing_lines;
+    logic [1:0]  closing_at_least;
+    logic [1:0]  closing_type;
+
+    assign closing_lines = lines[head];
+
+    always_comb begin
+        logic [4:0] count;
+        count = '0;
+        for (int i = 0; i < 16; i++) begin
+            count += 5'(closing_lines[i]);
+        end
+        closing_at_least = {count > 5'd2, count > 5'd1};
+    end
+
+    always_comb begin
+        if (closing_at_least[1]) begin
+            closing_type = TYPE_MORE_LINES;
+        end else if (closing_at_least[0]) begin
+            closing_type = TYPE_TWO_LINES;
+        end else begin
+            closing_type = TYPE_ONE_LINE;
+        end
+    end
+
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             record_write_valid <= 1'b0;
@@ -176,7 +205,7 @@ module footprint_recorder (
             if (write_break) begin
                 record_write_data <= {TYPE_BREAK, 62'd0};
             end else begin
-                record_write_data <= {TYPE_FOOTPRINT, first[head], lines[head], region[head]};
+                record_write_data <= {closing_type, first[head], closing_lines, region[head]};
             end
         end
     end

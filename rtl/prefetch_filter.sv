@@ -51,7 +51,38 @@ module prefetch_filter (
         end
     end
 
-    assign loading = load[0] | load[1] | load[2];
+    // Replaced entries
+    // The entries that the pending lines replace are decoded a cycle ahead from the verdict and the next fill
+    // pointer, so the compare and the entries' clock gates start from a register.
+    logic [1:0]  keep_count;
+    logic [5:0]  fill_pointer_next;
+    logic [63:0] replacing_next;
+    logic [63:0] replacing;
+
+    assign keep_count = 2'(keep[0]) + 2'(keep[1]) + 2'(keep[2]);
+    assign fill_pointer_next = fill_pointer + 6'(insert_count);
+
+    always_comb begin
+        for (int e = 0; e < 64; e++) begin
+            replacing_next[e] = 1'b0;
+            for (int slot = 0; slot < 3; slot++) begin
+                replacing_next[e] |= keep_count > 2'(slot) && fill_pointer_next == 6'(e - slot);
+            end
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            replacing <= '0;
+        end else begin
+            replacing <= replacing_next;
+        end
+    end
+
+    assign loading = replacing;
+
+    replacing_matches_load: assert property (@(posedge clock) disable iff (!reset_n)
+        replacing == (load[0] | load[1] | load[2]));
 
     // Entry compare
     // All compares run side by side and each lane reduces its results in one balanced OR. The entries that the
@@ -142,7 +173,7 @@ module prefetch_filter (
             fill_pointer <= 6'd0;
             entry_valid <= 64'd0;
         end else begin
-            fill_pointer <= fill_pointer + 6'(insert_count);
+            fill_pointer <= fill_pointer_next;
             entry_valid <= entry_valid | loading;
         end
     end

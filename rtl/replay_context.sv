@@ -48,6 +48,9 @@ module replay_context (
     input  logic [2:0]       load_two,
     input  logic [2:0]       load_rest_one,
     input  logic [2:0]       load_rest_two,
+    input  logic [2:0]       load_break,
+    input  logic [2:0]       load_match,
+    output logic [45:0]      expected_line,
 
     // Window-table reads
     output logic             count_request,
@@ -258,7 +261,6 @@ module replay_context (
     logic             first_bad;
     logic [1:0]       keep;
     logic             trigger_match;
-    logic [1:0][15:0] record_lines;
     logic [1:0][15:0] load_lines;
 
     assign accepting = running && !dropping;
@@ -268,9 +270,8 @@ module replay_context (
         record[1] = load_data[1];
         loaded[0] = accepting && (load_port[0] || load_port[2]);
         loaded[1] = accepting && load_port[1];
-        for (int entry = 0; entry < 2; entry++) begin
-            footprint[entry] = record[entry][63:62] == 2'b01;
-        end
+        footprint[0] = !((load_port[0] && load_break[0]) || (load_port[2] && load_break[2]));
+        footprint[1] = !load_break[1];
     end
 
     // A second record behind a bad first one is dropped with it.
@@ -278,18 +279,24 @@ module replay_context (
     assign keep[0] = loaded[0] && footprint[0];
     assign keep[1] = loaded[1] && footprint[1] && !first_bad;
 
-    // The first record always lands in entry 0 of pair 0, whose region holds the trigger line's until then.
-    assign trigger_match = footprint[0] && record[0][41:0] == view_region[0] && record[0][61:58] == trigger_offset;
+    // The first record always lands in entry 0 of pair 0, whose region holds the trigger line's until then, and
+    // the scheduler compares it with that line on its way in.
+    assign expected_line = {region[0][0], trigger_offset};
+    assign trigger_match = footprint[0] && ((load_port[0] && load_match[0]) || (load_port[2] && load_match[2]));
 
-    // The trigger line is removed from the first record, since the demand miss is already fetching it. When
-    // the check passes it is the record's own opening line.
-    assign record_lines[0] = record[0][57:42] & ~({15'd0, unchecked} << record[0][61:58]);
-    assign record_lines[1] = record[1][57:42];
+    // The trigger line is removed from the first record, since the demand miss is already fetching it. When the
+    // check passes it is the record's own opening line, and when it fails no line of the record is offered.
+    // A stream-break record holds no lines, so only a second record behind one needs dropping.
+    logic [15:0] trigger_mask;
+
+    assign trigger_mask = ~({15'd0, unchecked} << trigger_offset);
 
     always_comb begin
-        for (int entry = 0; entry < 2; entry++) begin
-            load_lines[entry] = {16{keep[entry]}} & record_lines[entry];
+        for (int line = 0; line < 16; line++) begin
+            load_lines[0][line] = (accepting && load_port[0] && trigger_mask[line] && load_data[0][42 + line])
+                               || (accepting && load_port[2] && trigger_mask[line] && load_data[2][42 + line]);
         end
+        load_lines[1] = {16{keep[1]}} & record[1][57:42];
     end
 
     // Window position of the loaded records
@@ -338,10 +345,6 @@ module replay_context (
     logic [2:0]       drain_by;
     logic             drain;
     logic [2:0]       fill_pair;
-    logic [1:0][15:0] fill0_lines;
-    logic [1:0][15:0] fill1_lines;
-    logic [1:0][15:0] fill2_lines;
-    logic [2:0][1:0][15:0] pair0_by;
     logic [2:0][1:0][15:0] lines_next;
 
     assign buffered = lines_at_least(lines[0]);
@@ -360,26 +363,36 @@ module replay_context (
         endcase
     end
 
+    // The takes come late from the selection and the load's lines late from the banks, so the lines that stay
+    // and the places that a load can take are formed first, and the two meet at the final gate.
+    logic [2:0][1:0][15:0] stay_by;
+    logic [1:0][15:0]      stay_next;
+    logic [2:0]            load_next;
+
     always_comb begin
-        fill0_lines = loaded_pairs == 2'd0 ? load_lines : '0;
-        fill1_lines = lines[1] | (loaded_pairs == 2'd1 ? load_lines : '0);
-        fill2_lines = lines[2] | (loaded_pairs == 2'd2 ? load_lines : '0);
-        pair0_by[0] = lines[0] | fill0_lines | ({32{drain_by[0]}} & fill1_lines);
-        pair0_by[1] = left_by_first | ({32{drain_by[1]}} & fill1_lines);
-        pair0_by[2] = left_by_second | ({32{drain_by[2]}} & fill1_lines);
+        stay_by[0] = lines[0] | ({32{drain_by[0]}} & lines[1]);
+        stay_by[1] = left_by_first | ({32{drain_by[1]}} & lines[1]);
+        stay_by[2] = left_by_second | ({32{drain_by[2]}} & lines[1]);
 
         if (take_second) begin
             drain = drain_by[2];
-            lines_next[0] = pair0_by[2];
+            stay_next = stay_by[2];
         end else if (take_first) begin
             drain = drain_by[1];
-            lines_next[0] = pair0_by[1];
+            stay_next = stay_by[1];
         end else begin
             drain = drain_by[0];
-            lines_next[0] = pair0_by[0];
+            stay_next = stay_by[0];
         end
-        lines_next[1] = drain ? fill2_lines : fill1_lines;
-        lines_next[2] = drain ? '0 : fill2_lines;
+
+        // Place k of the buffer after this cycle takes the load
+        load_next[0] = (loaded_pairs == 2'd0 && !take_first) || (loaded_pairs == 2'd1 && drain);
+        load_next[1] = drain ? loaded_pairs == 2'd2 : loaded_pairs == 2'd1;
+        load_next[2] = !drain && loaded_pairs == 2'd2;
+
+        lines_next[0] = stay_next | ({32{load_next[0]}} & load_lines);
+        lines_next[1] = (drain ? lines[2] : lines[1]) | ({32{load_next[1]}} & load_lines);
+        lines_next[2] = (drain ? '0 : lines[2]) | ({32{load_next[2]}} & load_lines);
     end
 
     // Buffered line count
@@ -782,8 +795,12 @@ module replay_context (
 
     second_with_first: assert property (@(posedge clock) disable iff (!reset_n) !take_second || take_first);
 
+    unchecked_in_first_pair: assert property (@(posedge clock) disable iff (!reset_n)
+        !(active && unchecked) || view_pair == 3'b001);
+
+    // After a failed check the loaded lines may hold the record's opening line, which the counts leave out.
     count_matches_lines: assert property (@(posedge clock) disable iff (!reset_n)
-        !active || (buffered_one == buffered[0] && buffered_two == buffered[1]));
+        !active || check_failed || (buffered_one == buffered[0] && buffered_two == buffered[1]));
 
     spare_behind_deficit: assert property (@(posedge clock) disable iff (!reset_n)
         !(active && spare_valid) || armed);

@@ -303,52 +303,55 @@ module replay_scheduler #(
     end
 
     // Port line counts
-    // Each record's count of one or two lines, also without its opening line, goes to the contexts with the
-    // data, so that a context's registered count does not wait for its own load multiplexer. The counts come from
-    // a balanced tree of four-line groups, and the opening line's own bit is read beside it, so that the counts
-    // without the opening line are a final choice between "at least one, two or three" of the whole record.
+    // A footprint's type gives its line count (01 one line, 11 two, 00 three or more), so the counts that go
+    // with the data to the contexts are a decode of two bits. Without the opening line, which the recorder always
+    // sets, a record holds one line fewer. A stream-break record (10) counts no line.
     logic [2:0] port_one;
     logic [2:0] port_two;
     logic [2:0] port_rest_one;
     logic [2:0] port_rest_two;
-
-    // Bit k - 1 is set when at least k of the lines are, k = 1 to 3
-    function automatic logic [2:0] lines_at_least(input logic [15:0] bits);
-        logic [3:0] any;
-        logic [3:0] two;
-        logic [3:0] three;
-        logic [2:0] count;
-        for (int g = 0; g < 4; g++) begin
-            logic [3:0] b;
-            b = bits[4 * g +: 4];
-            any[g] = b != '0;
-            two[g] = (b[0] && (b[1] || b[2] || b[3])) || (b[1] && (b[2] || b[3])) || (b[2] && b[3]);
-            three[g] = (b[0] && b[1] && (b[2] || b[3])) || (b[2] && b[3] && (b[0] || b[1]));
-        end
-        count[0] = any != '0;
-        count[1] = two != '0 || (any[0] && (any[1] || any[2] || any[3])) || (any[1] && (any[2] || any[3]))
-                || (any[2] && any[3]);
-        count[2] = three != '0
-                || (two[0] && (any[1] || any[2] || any[3])) || (two[1] && (any[0] || any[2] || any[3]))
-                || (two[2] && (any[0] || any[1] || any[3])) || (two[3] && (any[0] || any[1] || any[2]))
-                || (any[0] && any[1] && (any[2] || any[3])) || (any[2] && any[3] && (any[0] || any[1]));
-        return count;
-    endfunction
+    logic [2:0] port_break;
 
     always_comb begin
         for (int port = 0; port < 3; port++) begin
-            logic [15:0] record_lines;
-            logic [2:0]  at_least;
-            logic        opening;
-            record_lines = history_read_data[port][57:42];
-            at_least = lines_at_least(record_lines);
-            opening = record_lines[history_read_data[port][61:58]];
-            port_one[port] = at_least[0];
-            port_two[port] = at_least[1];
-            port_rest_one[port] = opening ? at_least[1] : at_least[0];
-            port_rest_two[port] = opening ? at_least[2] : at_least[1];
+            logic [1:0] record_type;
+            record_type = history_read_data[port][63:62];
+            port_break[port] = record_type == 2'b10;
+            port_one[port] = record_type != 2'b10;
+            port_two[port] = record_type[1] == record_type[0];
+            port_rest_one[port] = record_type[1] == record_type[0];
+            port_rest_two[port] = record_type == 2'b00;
         end
     end
+
+    // First-record check
+    // The line that a context's first record must open is registered beside the banks with the read, from the
+    // trigger's lookup or from the granted context, so the compare runs on the bank outputs and only its result
+    // goes out to the contexts. Ports 0 and 2 carry first records.
+    logic [NUM_CONTEXTS-1:0][45:0] expected_line;
+    logic [45:0]                   granted_line [2];
+    logic [45:0]                   expected [2];
+    logic [2:0]                    port_match;
+
+    always_comb begin
+        granted_line[0] = '0;
+        granted_line[1] = '0;
+        for (int c = 0; c < NUM_CONTEXTS; c++) begin
+            granted_line[0] |= {46{grant_context[0][c]}} & expected_line[c];
+            granted_line[1] |= {46{grant_context[2][c]}} & expected_line[c];
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        expected[0] <= trigger_read ? lookup_line : granted_line[0];
+        expected[1] <= granted_line[1];
+    end
+
+    assign port_match[0] = history_read_data[0][41:0] == expected[0][45:4]
+                        && history_read_data[0][61:58] == expected[0][3:0];
+    assign port_match[1] = 1'b0;
+    assign port_match[2] = history_read_data[2][41:0] == expected[1][45:4]
+                        && history_read_data[2][61:58] == expected[1][3:0];
 
     always_comb begin
         for (int c = 0; c < NUM_CONTEXTS; c++) begin
@@ -647,6 +650,9 @@ module replay_scheduler #(
             .load_two          (port_two),
             .load_rest_one     (port_rest_one),
             .load_rest_two     (port_rest_two),
+            .load_break        (port_break),
+            .load_match        (port_match),
+            .expected_line     (expected_line[c]),
             .count_request     (count_request[c]),
             .count_row_address (count_row_address[c]),
             .count_first       (count_first[c]),
