@@ -24,13 +24,13 @@ proc read_corner_libraries {} {
     read_lef $platform/lef/$master.lef
   }
 
-  # slow: SS, 0.63 V, 100 C; fast: FF, 0.77 V, 0 C
+  # slow: SS, 0.63 V, 100 C; typical: TT, 0.7 V, 25 C; fast: FF, 0.77 V, 0 C
   # The FF view of SIMPLE_RVT ships twice with the same cells, so we read
   # the older file only. The SRAMs have only their typical view, which
   # both corners read.
   source $platform/liberty_suppressions.tcl
-  define_corners slow fast
-  foreach {corner process} {slow SS fast FF} {
+  define_corners slow typical fast
+  foreach {corner process} {slow SS typical TT fast FF} {
     foreach vt {LVT RVT SLVT} {
       foreach group {AO INVBUF OA SEQ SIMPLE} {
         set lib [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*]] 0]
@@ -157,7 +157,7 @@ proc summary_lines {} {
     [expr {100.0 * [dict get $threshold_counts SL] / $cells}]]
 
   # Hold is judged with the test pins free, so that shift paths count.
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     set scene [sta::find_scene $corner]
     set setup_slack [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
     set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]

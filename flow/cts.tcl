@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/clock_groups.tcl
 
 read_corner_libraries
 read_db $build/3_place.odb
@@ -98,34 +99,6 @@ foreach net [$block getNets] {
 }
 puts "Stray registers moved to a leaf: $strays"
 
-# SRAM clock buffers
-# Each SRAM gets a BUFx4 at its clock pin, fed two levels above the nearest
-# leaf of the ungated core_clk tree. Beside the leaf buffers, a BUFx8 with
-# the SRAM pin and its wire clocked the SRAMs 25 ps after the registers.
-# This one lands on the registers' mean at both corners. Its slew at the
-# 25 fF pin is about 63 ps at the slow corner and 42 ps at the typical one.
-proc upstream_net {net} {
-  return [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-}
-
-set core_leaves [leaf_nets $core_clock_net]
-set sram_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
-set index 0
-foreach inst [sram_instances] {
-  set pin [[$inst findITerm clk] getBBox]
-  set leaf [nearest_leaf $core_leaves [$pin xCenter] [$pin yCenter]]
-  set feed [upstream_net [upstream_net $leaf]]
-  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
-  $buffer setLocation [$pin xCenter] [$pin yCenter]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
-  incr index
-}
-
 # Root buffers
 # core_clk comes in at the middle of the south edge and runs up the corridor
 # between the south bank pairs. Its root buffer stands at the corridor's
@@ -150,10 +123,6 @@ set ahb_corner [list [expr {[$ahb_pin xCenter] / double($dbu)}] [expr {[$core yM
 insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net ahb_hclk -location $ahb_corner \
   -buffer_name ahb_hclk_root -net_name ahb_hclk_root
 
-connect_supplies
-detailed_placement
-optimize_mirroring
-
 # Propagated clocks
 # The port budgets count from the mean clock arrival at the registers, so
 # the constraints are read again once the tree's wires are estimated. The
@@ -164,6 +133,224 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $sdc_file
 
+# Balancing
+# The builder balances the gated branches against the free registers by its
+# own estimate, which left the free registers about 60 ps after the
+# contexts. We measure each gate's registers and the free registers at the
+# slow corner and move them together with delay buffers: first the free
+# trunk to the mean of the gated registers, then each gate to the free
+# registers' mean. A buffer is added or taken out for every whole step of
+# about one buffer's delay.
+set delay_master [$db findMaster BUFx12_ASAP7_75t_L]
+set delay_step 25.0
+set delay_index 0
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Arrivals of core_clk at the registers, by gate ("" for free registers)
+proc gate_arrivals {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set groups {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]] || [$master isBlock]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set gate [clock_pin_gate $clock_pin]
+    dict for {clock arrival} [slow_arrivals $pin] {
+      if {$clock == "core_clk"} {
+        dict lappend groups $gate $arrival
+      }
+    }
+  }
+  return $groups
+}
+
+# A delay buffer in front of one input pin, which alone takes its output
+proc add_delay {iterm} {
+  global block delay_master delay_index
+  set net [$iterm getNet]
+  set box [[$iterm getInst] getBBox]
+  set buffer [odb::dbInst_create $block $delay_master clock_delay_$delay_index]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clock_delay_net_$delay_index]
+  $output setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  incr delay_index
+}
+
+# The delay buffer that drives a pin alone, or NULL
+proc delay_ahead {iterm} {
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  if {![regexp {^(delaybuf_|clock_delay_)} [$inst getName]]} {
+    return NULL
+  }
+  return $inst
+}
+
+# Takes a buffer out and drives its loads from its input net
+proc remove_delay {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] != $inst} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc gated_mean {groups} {
+  set all {}
+  dict for {gate arrivals} $groups {
+    if {$gate != ""} {
+      lappend all {*}$arrivals
+    }
+  }
+  return [mean $all]
+}
+
+set trunk_pin [[$block findInst clkbuf_regs_0_core_clk] findITerm A]
+set groups [gate_arrivals]
+set free_before [mean [dict get $groups ""]]
+set gated_before [gated_mean $groups]
+puts [format "Before balancing: free registers %.1f ps, gated registers %.1f ps" $free_before $gated_before]
+
+set trunk_change 0
+set offset [expr {$free_before - $gated_before}]
+while {$offset > $delay_step / 2} {
+  set inst [delay_ahead $trunk_pin]
+  if {$inst == "NULL"} {
+    break
+  }
+  remove_delay $inst
+  incr trunk_change -1
+  set offset [expr {$offset - $delay_step}]
+}
+while {$offset < -$delay_step / 2} {
+  add_delay $trunk_pin
+  incr trunk_change
+  set offset [expr {$offset + $delay_step}]
+}
+
+set groups [gate_arrivals]
+set target [mean [dict get $groups ""]]
+set gates_changed 0
+dict for {gate arrivals} $groups {
+  if {$gate == ""} {
+    continue
+  }
+  set gate_pin [[$block findInst $gate] findITerm CLK]
+  set steps [expr {round(($target - [mean $arrivals]) / $delay_step)}]
+  for {set n 0} {$n < $steps} {incr n} {
+    add_delay $gate_pin
+  }
+  for {set n 0} {$n < -$steps} {incr n} {
+    set inst [delay_ahead $gate_pin]
+    if {$inst == "NULL"} {
+      break
+    }
+    remove_delay $inst
+  }
+  if {$steps != 0} {
+    incr gates_changed
+  }
+}
+
+set groups [gate_arrivals]
+set free_after [mean [dict get $groups ""]]
+set gated_after [gated_mean $groups]
+set balance_line [format "Balancing: trunk %+d buffers, %d gates moved; free registers %.1f to %.1f ps, gated registers %.1f to %.1f ps" \
+  $trunk_change $gates_changed $free_before $free_after $gated_before $gated_after]
+puts $balance_line
+
+# SRAM clock buffers
+# Each SRAM gets a BUFx8 at its clock pin, fed from the free tree's net
+# nearest to it whose arrival, with the buffer's delay, comes closest to the
+# registers' mean plus the SRAM's offset in the plan. Nets more than 60 um
+# away are not considered.
+set sram_master [$db findMaster BUFx8_ASAP7_75t_L]
+set sram_buffer_delay 45.0
+set sram_reach [expr {60 * $dbu}]
+set sram_offsets {fakeram_256x64 0.0 fakeram_256x128 0.0 fakeram7_256x32 0.0}
+
+set feeds {}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set gate [clock_pin_gate [[$driver getInst] findITerm A]]
+  if {$gate != ""} {
+    continue
+  }
+  set pin_name [string map {[ \\[ ] \\]} "[[$driver getInst] getName]/Y"]
+  set arrivals [slow_arrivals [get_pins $pin_name]]
+  if {![dict exists $arrivals core_clk]} {
+    continue
+  }
+  lappend feeds [list $net [dict get $arrivals core_clk] [$driver getBBox]]
+}
+
+set index 0
+foreach inst [sram_instances] {
+  set pin [[$inst findITerm clk] getBBox]
+  set wanted [expr {$target + [dict get $sram_offsets [[$inst getMaster] getName]] - $sram_buffer_delay}]
+  set best ""
+  set best_error 0
+  foreach feed $feeds {
+    lassign $feed net arrival box
+    set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+    if {$distance > $sram_reach} {
+      continue
+    }
+    set error [expr {abs($arrival - $wanted)}]
+    if {$best == "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best == ""} {
+    error "no free clock net within reach of [$inst getName]"
+  }
+  set buffer [odb::dbInst_create $block $sram_master sram_clock_buffer_$index]
+  $buffer setLocation [$pin xCenter] [$pin yCenter]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  incr index
+}
+
+connect_supplies
+detailed_placement
+optimize_mirroring
+
+# The tree changed since the constraints were read for the port budgets.
+estimate_parasitics -placement
+read_constraints $sdc_file
+
 report_clocks $reports/cts_tree.rpt
 
 # Electrical repair
@@ -171,18 +358,44 @@ report_clocks $reports/cts_tree.rpt
 # repair.
 free_test_pins
 set start [clock seconds]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 puts "Electrical repair: [expr {[clock seconds] - $start}] s"
 hold_test_pins
+
+# Setup repair
+# Bounded in passes and without the last-gasp phase, after which an
+# open-ended repair at this size printed nothing for 15 minutes.
+set start [clock seconds]
+repair_timing -setup -repair_tns 10 -max_passes 20 -skip_last_gasp
+puts "Setup repair: [expr {[clock seconds] - $start}] s"
+
+# Hold misses by kind of endpoint, before the repair: scan inputs, SRAM
+# pins and functional data inputs
+proc hold_miss_kinds {} {
+  set kinds [dict create scan 0 sram 0 data 0]
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeram* [get_property $cell ref_name]]} {
+      dict incr kinds sram
+    } elseif {[get_property $pin lib_pin_name] == "SI"} {
+      dict incr kinds scan
+    } else {
+      dict incr kinds data
+    }
+  }
+  return $kinds
+}
+
+free_test_pins
+set hold_kinds [hold_miss_kinds]
+hold_test_pins
+puts "Hold misses before repair: $hold_kinds"
 
 # Hold repair
 # The fakeram inputs need 50 ps of hold at every corner. The repair aims
 # 10 ps past zero, because the global route's parasitics took about 9 ps of
-# fast-corner hold back in this block. There is no setup repair after the
-# tree: the worst misses are clock-gate enables, which are clocked a gated
-# branch's insertion delay before their registers, and repair at both
-# corners ran for 45 minutes on them without a result. They need the RTL to
-# give each gate a shallow enable.
+# fast-corner hold back in this block.
 free_test_pins
 set start [clock seconds]
 repair_timing -hold -hold_margin 10
@@ -214,7 +427,8 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_co
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 
 set summary [open $reports/cts.rpt w]
-foreach line [concat [list "Stray registers moved to a leaf: $strays"] [summary_lines]] {
+foreach line [concat [list "Stray registers moved to a leaf: $strays" $balance_line "Hold misses before repair: $hold_kinds"] \
+    [summary_lines] [clock_group_lines]] {
   puts $line
   puts $summary $line
 }

@@ -36,7 +36,7 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   read_spef -corner $corner $build/6_final.spef
 }
 set ::clock_tree_built 1

@@ -63,8 +63,8 @@ $(eval $(call flow_stage,2_scan.odb,scan_swap,$(FLOW_BUILD)/2_floorplan.odb $(FL
 $(eval $(call flow_stage,2_pdn.odb,pdn,$(FLOW_BUILD)/2_scan.odb $(FLOW_SDC)))
 $(eval $(call flow_stage,3_gpl.odb,global_place,$(FLOW_BUILD)/2_pdn.odb flow/scan_stitch.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,3_place.odb,place,$(FLOW_BUILD)/3_gpl.odb $(FLOW_SDC)))
-$(eval $(call flow_stage,4_cts.odb,cts,$(FLOW_BUILD)/3_place.odb flow/corners.tcl $(FLOW_SDC)))
-$(eval $(call flow_stage,5_grt.odb,global_route,$(FLOW_BUILD)/4_cts.odb flow/corners.tcl $(FLOW_SDC)))
+$(eval $(call flow_stage,4_cts.odb,cts,$(FLOW_BUILD)/3_place.odb flow/corners.tcl flow/clock_groups.tcl $(FLOW_SDC)))
+$(eval $(call flow_stage,5_grt.odb,global_route,$(FLOW_BUILD)/4_cts.odb flow/corners.tcl flow/clock_groups.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,5_route.odb,detail_route,$(FLOW_BUILD)/5_grt.odb flow/corners.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,6_final.odb,final,$(FLOW_BUILD)/5_route.odb flow/corners.tcl $(FLOW_SDC)))
 

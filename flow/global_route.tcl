@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/clock_groups.tcl
 
 read_corner_libraries
 read_db $build/4_cts.odb
@@ -61,7 +62,7 @@ report_clocks $reports/grt_clock_before_repair.rpt
 # turns every cell back to its row's orientation, so the mirroring of the
 # tree stage is redone each time. As after the tree, only hold is repaired.
 free_test_pins
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 hold_test_pins
 global_route -start_incremental
 detailed_placement
@@ -99,7 +100,8 @@ tee -quiet -file $reports/grt_wire_length.rpt {report_wire_length -global_route 
 
 set summary [open $reports/grt.rpt w]
 set route_lines [concat [list "Overflow: $overflow" "Layer usage (resource, demand, usage, overflow):"] $usage_lines]
-foreach {heading lines} [list "Global route" $route_lines "Before repair" $before "After repair" [summary_lines]] {
+foreach {heading lines} [list "Global route" $route_lines "Before repair" $before "After repair" [summary_lines] \
+    "Clock arrival by group at SS" [clock_group_lines]] {
   foreach channel [list stdout $summary] {
     puts $channel $heading
     foreach line $lines {

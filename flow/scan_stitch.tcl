@@ -53,28 +53,69 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 lappend chains [snake_order [dict get $flops_by_clock ahb_hclk] [expr {2 * $row_height}]]
 
 # Chain ends
-# No chain ends on a synchronizer's first stage, so that its capture of
-# the other clock's data never reaches scan_out. The last flop of another
-# kind moves to the end instead.
+# Each chain starts and ends on a register of the ungated tree, so that the
+# registers on scan_in and scan_out paths are clocked with the other port
+# registers, and never ends on a synchronizer's first stage, so that its
+# capture of the other clock's data never reaches scan_out. Of those, the
+# register nearest the port moves to the chain's end.
 proc first_stage {inst} {
   return [string match *first_stage* [$inst getName]]
 }
 
-set fixed_ends 0
+proc gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net == "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver != "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc nearest_index {order port allowed} {
+  global scan_block
+  set box [[$scan_block findBTerm $port] getBBox]
+  set best -1
+  set best_distance 0
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set inst [lindex $order $index]
+    if {![{*}$allowed $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc head_allowed {inst} {
+  return [expr {![gated $inst]}]
+}
+
+proc tail_allowed {inst} {
+  return [expr {![gated $inst] && ![first_stage $inst]}]
+}
+
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set order [lindex $chains $chain]
-  if {[first_stage [lindex $order end]]} {
-    set index [llength $order]
-    while {[incr index -1] >= 0 && [first_stage [lindex $order $index]]} {}
-    if {$index < 0} {
-      error "scan chain $chain holds only synchronizer first stages"
-    }
-    set tail [lindex $order $index]
-    set order [lreplace $order $index $index]
-    lappend order $tail
-    lset chains $chain $order
-    incr fixed_ends
+  set index [nearest_index $order scan_in\[$chain\] head_allowed]
+  if {$index < 0} {
+    error "scan chain $chain has no register on the ungated tree for its head"
   }
+  set head [lindex $order $index]
+  set order [linsert [lreplace $order $index $index] 0 $head]
+  set index [nearest_index [lrange $order 1 end] scan_out\[$chain\] tail_allowed]
+  if {$index < 0} {
+    error "scan chain $chain has no register on the ungated tree for its tail"
+  }
+  incr index
+  set tail [lindex $order $index]
+  set order [lreplace $order $index $index]
+  lappend order $tail
+  lset chains $chain $order
 }
 
 # Chain heads and tails
@@ -213,5 +254,55 @@ set lengths {}
 foreach order $chains {
   lappend lengths [llength $order]
 }
-puts "Scan chains: [llength $chains], lengths $lengths, ends moved off a synchronizer: $fixed_ends"
+puts "Scan chains: [llength $chains], lengths $lengths"
 puts "SI pins found behind a buffer: $released"
+
+# Port buffers
+# buffer_ports ran before the chains existed, so a scan port whose net was
+# unused then meets a flop directly. Each such port gets its own buffer
+# beside the pin.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_buffers 0
+foreach bterm [$scan_block getBTerms] {
+  set port [$bterm getName]
+  if {![regexp {^scan_(in|out)\[\d+\]$} $port]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffered 0
+  if {[$bterm getIoType] == "INPUT"} {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+        && [llength [$net getITerms]] == 1} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set buffer [odb::dbInst_create $scan_block $port_buffer_master scan_port_buffer_$port_buffers]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $scan_block scan_port_net_$port_buffers]
+  if {[$bterm getIoType] == "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  incr port_buffers
+}
+puts "Scan port buffers added: $port_buffers"
