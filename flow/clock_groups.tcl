@@ -56,22 +56,75 @@ proc slow_arrivals {pin} {
   return $found
 }
 
-# Registers that meet a port through logic alone
+# Registers that meet a port through logic alone, found by walking the
+# netlist from the data ports forward and from the outputs back
 proc port_registers {} {
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {core_rst_n ahb_hresetn scan_enable test_mode}} {
-      lappend inputs $port
+  set block [ord::get_db_block]
+  set found {}
+  set seen {}
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(core_clk|ahb_hclk|core_rst_n|ahb_hresetn|scan_enable|test_mode)$} $name]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net == "NULL"} {
+      continue
+    }
+    if {[$bterm getIoType] == "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
     }
   }
-  set cells [concat \
-    [all_fanout -from $inputs -endpoints_only -only_cells -flat] \
-    [all_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]
-  set names {}
-  foreach cell $cells {
-    dict set names [get_full_name $cell] 1
+  while {[llength $forward] > 0} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $seen f[$inst getName]]} {
+        continue
+      }
+      dict set seen f[$inst getName] 1
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+          lappend forward [$output getNet]
+        }
+      }
+    }
   }
-  return $names
+  while {[llength $backward] > 0} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $seen b[$inst getName]]} {
+      continue
+    }
+    dict set seen b[$inst getName] 1
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      dict set found [$inst getName] 1
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] != "NULL"} {
+        lappend backward [$input getNet]
+      }
+    }
+  }
+  return $found
 }
 
 # One line per clock and group: pins, earliest, mean and latest arrival,
@@ -79,13 +132,13 @@ proc port_registers {} {
 proc clock_group_lines {} {
   global sram_masters
   sta::worst_slack_cmd max
-  set block [ord::get_db_block]
   set ports [port_registers]
   set groups {}
   foreach pin [sta::all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    set name [get_full_name $cell]
-    set master [get_property $cell ref_name]
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       continue
     }
@@ -93,7 +146,7 @@ proc clock_group_lines {} {
     if {[lsearch -exact $sram_masters $master] >= 0} {
       lappend kinds srams
     } else {
-      set clock_pin [[$block findInst $name] findITerm CLK]
+      set clock_pin [$inst findITerm CLK]
       if {$clock_pin == "NULL"} {
         error "no CLK pin on register $name ($master)"
       }
@@ -119,7 +172,7 @@ proc clock_group_lines {} {
     error "no clock arrivals at the slow corner"
   }
   set lines [list [format "%-8s %-16s %6s %8s %8s %8s %8s" clock group pins earliest mean latest spread]]
-  foreach key [lsort $groups] {
+  foreach key [lsort [dict keys $groups]] {
     lassign $key clock kind
     set arrivals [dict get $groups $key]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
