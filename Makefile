@@ -8,8 +8,9 @@ all: place
 
 include flow/flow.mk
 
-# Testbench on the RTL, with the RTL's assertions and the clock-gate checks
-# of tb/gate_checks.sv, which the sign-off command's bench leaves out
+# Testbench on the RTL, with the RTL's assertions, the clock-gate checks of
+# tb/gate_checks.sv and the idle-port reasons of tb/idle_reasons.sv, which the
+# sign-off command's bench leaves out
 bench:
 	tb/run.sh
 

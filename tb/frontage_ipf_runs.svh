@@ -1994,7 +1994,9 @@
           start_counters = counters;
           window_start_edge = core_edge;
           window_prefetches = 0;
+          steady_window = 1;
           core_cycles(4096);
+          steady_window = 0;
           prefetches = window_prefetches;
           window_end_edge = core_edge;
           take_snapshot();

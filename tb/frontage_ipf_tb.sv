@@ -203,6 +203,7 @@ module frontage_ipf_tb;
   longint credits_seen[2] = '{0, 0};
   longint prefetches_seen = 0;
   longint window_prefetches = 0;
+  bit steady_window = 0;
   bit credit_error_expected = 0;
   realtime credit_error_time = 0;
 

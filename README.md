@@ -122,7 +122,7 @@ the last rehearsal in a clean clone, beside other runs). Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator, with the RTL's assertions and the clock-gate checks of `tb/gate_checks.sv`, and runs every run |
+| `make bench` | builds the testbench with Verilator, with the RTL's assertions, the clock-gate checks of `tb/gate_checks.sv` and the count of idle L2 port cycles by reason of `tb/idle_reasons.sv`, and runs every run; `PLUSARGS=+seed=N` draws another stimulus and `POWERUP_SEED=N` starts the unreset flops and the SRAM models from random values |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow stages up to placement, each saving a database under `build/flow/` (placement is global placement with scan stitching, then repair and legalization) |
 | `make cts`, `global-route`, `route`, `final`, `gds` | the clock trees with hold repair at both corners, global routing on M2 to M7, detailed routing with antenna repair, fill and the final database, and the GDS (`make final-picture` draws the routed layout) |
 | `make handoff` | the hand-off views under `build/handoff/`: GDS, LEF, Liberty at the slow and fast corners (each written in a session of its own), netlist, SPEF and the SDC of each mode |
