@@ -616,6 +616,110 @@
       check_counters();
     endtask
 
+    // A stream that holds a context and sends nothing. Its trigger sits alone in the last slot of a row
+    // counted at 4,000 demand lines, so with a window of one its next row waits for 500.
+    task hold_context();
+      line_t trigger;
+      align_slot(7);
+      row_target[int'(model.wp[10:3])] = 4000;
+      trigger = fresh_line();
+      record_miss(trigger, ASID, 0, 2);
+      record_break(0, 2);
+      expect_indexed(trigger, ASID, "holding stream");
+      held_triggers.push_back(trigger);
+    endtask
+
+    line_t held_triggers[$];
+
+    // Edges from the releasing transfer to the first and last line of each row of the pair, for stream A then B.
+    // They are the RTL's own edges when the case was written. They follow the replay pipeline and the selection's
+    // rotating priority, so a change to either moves them, and the failure message gives the edges seen.
+    localparam int PAIR_ROWS = 4;
+    localparam int PAIR_EDGES[2][PAIR_ROWS][2] = '{
+      '{'{8, 20}, '{13, 24}, '{13, 24}, '{13, 26}},
+      '{'{8, 30}, '{12, 36}, '{12, 36}, '{12, 36}}
+    };
+
+    // Two streams paced together in the contexts after the held ones, A of two-line records and B of
+    // four-line records. Each cycle in which A offers two lines, B gets one lane and keeps lines for the next
+    // cycle, so the edge at which each row's lines leave depends on B's count of buffered lines after a take.
+    task pacing_pair(int held);
+      line_t stream[2][$];
+      int first_row[2];
+      longint release_edge[PAIR_ROWS][2];
+
+      note($sformatf("pacing: two streams behind %0d held contexts", held));
+      core_reset(5);
+      after_core_reset();
+      set_state(STATE_RECORD);
+      set_window(1);
+      held_triggers.delete();
+      for (int i = 0; i < held; i++)
+        hold_context();
+
+      // Rows of 16 demand lines, so both streams share every threshold
+      for (int s = 0; s < 2; s++) begin
+        align_slot(0);
+        first_row[s] = int'(model.wp[10:3]);
+        for (int r = 0; r < PAIR_ROWS; r++)
+          row_target[first_row[s] + r] = 16;
+        for (int i = 0; i < PAIR_ROWS * ROW_SLOTS; i++)
+          add_record(stream[s], fresh_line(-1, ASID, 1 + 2 * s), 1 + 2 * s);
+        record_program(stream[s], ASID, 0, 1);
+        record_break(0, 4);
+        expect_indexed(stream[s][0], ASID, "paced pair");
+      end
+      row_target.delete();
+
+      set_state(STATE_REPLAY);
+      foreach (held_triggers[i])
+        put(KIND_MISS, held_triggers[i], ASID, 0, 4);
+      wait_quiet();
+      watch_payloads();
+      line_sent_edge.delete();
+      line_sends.delete();
+      sends_watch = 1;
+      put(KIND_MISS, stream[0][0], ASID, 0, 0);
+      release_edge[0][0] = last_take_edge;
+      put(KIND_MISS, stream[1][0], ASID, 0, 40);
+      release_edge[0][1] = last_take_edge;
+      for (int r = 1; r < PAIR_ROWS; r++) begin
+        put(KIND_COUNT, '0, ASID, 15, 0);
+        put(KIND_COUNT, '0, ASID, 1, 60);
+        release_edge[r] = '{last_take_edge, last_take_edge};
+      end
+      wait_quiet();
+      sends_watch = 0;
+      end_payload_watch();
+
+      // First and last line of every row against the edges of its release
+      for (int s = 0; s < 2; s++) begin
+        for (int r = 0; r < PAIR_ROWS; r++) begin
+          longint first;
+          longint last;
+          first = -1;
+          last = -1;
+          for (int i = r * ROW_SLOTS * (2 + 2 * s); i < (r + 1) * ROW_SLOTS * (2 + 2 * s); i++) begin
+            line_t line;
+            line = stream[s][i];
+            if (!line_sent_edge.exists(line)) begin
+              if (i > 0)
+                fail($sformatf("pair stream %0d: line %h of row %0d never sent", s, line, r));
+              continue;
+            end
+            if (first < 0 || line_sent_edge[line] - release_edge[r][s] < first)
+              first = line_sent_edge[line] - release_edge[r][s];
+            if (line_sent_edge[line] - release_edge[r][s] > last)
+              last = line_sent_edge[line] - release_edge[r][s];
+          end
+          if (first != PAIR_EDGES[s][r][0] || last != PAIR_EDGES[s][r][1])
+            fail($sformatf("pair stream %0d row %0d: lines at edges %0d to %0d after the release, expected %0d to %0d",
+                           s, r, first, last, PAIR_EDGES[s][r][0], PAIR_EDGES[s][r][1]));
+        end
+      end
+      check_counters();
+    endtask
+
     task test_pacing();
       power_up();
       pacing_case(0, 2, '{80, 80, 80, 80, 80, 80, 80, 80, 80, 80, 80}, 1);
@@ -623,6 +727,8 @@
       pacing_case(3, 3, '{40, 120, 8, 0, 200, 16, 64, 30, 90, 10, 50, 25}, 1);
       pacing_case(7, 1, '{15, 0, 33, 7, 100, 1, 2, 3, 44, 9}, 1);
       pacing_case(2, 4, '{70, 70, 5, 300, 12, 12, 12, 40, 40, 40, 40, 40, 40}, 0);
+      // The pair runs in contexts 9 and 10, which the single streams never reach
+      pacing_pair(MIN_CONTEXTS - 3);
       finish_run();
     endtask
 

@@ -241,9 +241,10 @@ module frontage_ipf_tb;
   // Lines sent since the last core reset, the latest FILTER_ENTRIES of them
   line_t recent_sent[$];
 
-  // Requests per line while a run counts them
+  // Requests per line while a run counts them, and the edge of each line's latest request
   bit sends_watch = 0;
   int line_sends[line_t];
+  longint line_sent_edge[line_t];
 
   function automatic bit core_in_reset();
     return core_rst_n !== 1'b1;
@@ -359,8 +360,10 @@ module frontage_ipf_tb;
       burst_count++;
     end
 
-    if (sends_watch)
+    if (sends_watch) begin
       line_sends[line] = line_sends.exists(line) ? line_sends[line] + 1 : 1;
+      line_sent_edge[line] = core_edge;
+    end
 
     if (pacing_watch && !row_first_demand.exists(int'(request[53:46])))
       row_first_demand[int'(request[53:46])] = pacing_demand;
