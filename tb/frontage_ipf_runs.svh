@@ -1472,6 +1472,74 @@
       put(KIND_MISS, heads[1], ASID, 0, 0);
       wait_quiet();
       check_counters();
+
+      // One line queued, and a credit back on each port in the cycle that a new stream's first lines are kept
+      // (edge 7 of the trigger path). The queue offers its one line alone, on port 0, and the kept lines wait
+      // behind it, so port 1 sends nothing at the next edge and takes the first kept line after it.
+      begin
+        line_t single[$];
+        line_t dense[$];
+        longint trigger_edge;
+        line_t after_credit[$];
+
+        set_state(STATE_RECORD);
+        align_slot(0);
+        add_record(single, fresh_line(-1, ASID, 1), 1);
+        for (int r = 0; r < 4; r++)
+          add_record(single, fresh_line(-1, ASID, 3), 3);
+        record_program(single, ASID, 0, 1);
+        record_break(0, 4);
+        expect_indexed(single[0], ASID, "queued stream");
+        align_slot(0);
+        for (int r = 0; r < ROW_SLOTS; r++) begin
+          line_t opening;
+          opening = fresh_line(0);
+          for (int offset = 0; offset < 16; offset++)
+            dense.push_back({opening[45:4], 4'(offset)});
+        end
+        record_program(dense, ASID, 0, 1);
+        record_break(0, 4);
+        expect_indexed(dense[0], ASID, "dense stream");
+        set_state(STATE_REPLAY);
+
+        // Sixteen lines take every credit and the seventeenth stays queued
+        l2_hold = '{1, 1};
+        put(KIND_MISS, single[0], ASID, 0, 0);
+        core_cycles(60);
+        if (requests_taken[0] + requests_taken[1] != longint'(2 * L2_QUEUE_DEPTH) + credits_seen[0] + credits_seen[1] ||
+            l2_arrival[0].size() != L2_QUEUE_DEPTH || l2_arrival[1].size() != L2_QUEUE_DEPTH)
+          fail("bench: the queued stream did not take every credit");
+
+        line_sent_edge.delete();
+        line_sends.delete();
+        sends_watch = 1;
+        put(KIND_MISS, dense[0], ASID, 0, 0);
+        trigger_edge = last_take_edge;
+        while (core_edge < trigger_edge + 5)
+          @(posedge core_clk);
+        l2_hold = '{0, 0};
+        @(posedge core_clk);
+        l2_hold = '{1, 1};
+        core_cycles(8);
+        sends_watch = 0;
+
+        foreach (line_sent_edge[line])
+          after_credit.push_back(line);
+        after_credit.sort() with (line_sent_edge[item]);
+        if (after_credit.size() != 2) begin
+          fail($sformatf("%0d requests after one credit returned on each port, expected 2", after_credit.size()));
+        end else begin
+          if (after_credit[0] != single[single.size() - 1] || line_sent_edge[after_credit[0]] != trigger_edge + 8)
+            fail($sformatf("line %h sent %0d edges after the trigger, expected the queued line %h at edge 8",
+                           after_credit[0], line_sent_edge[after_credit[0]] - trigger_edge, single[single.size() - 1]));
+          if (after_credit[1] != dense[1] || line_sent_edge[after_credit[1]] != trigger_edge + 9)
+            fail($sformatf("line %h sent %0d edges after the trigger, expected the first kept line %h at edge 9",
+                           after_credit[1], line_sent_edge[after_credit[1]] - trigger_edge, dense[1]));
+        end
+        l2_hold = '{0, 0};
+        wait_quiet();
+      end
+      check_counters();
       finish_run();
     endtask
 
