@@ -133,7 +133,7 @@ covers the fault, and the runs table in ``runs/`` gives its latest result.
      - With one line queued and both credits free, port 1 idles while newly kept lines wait, against the interface's rule that the two oldest lines are offered.
      - low
      - The interface specification states what the queue offers: the head line, and the next line only when the queue holds two.
-     - no test yet
+     - ``credits`` (one line queued and a credit back on each port in the cycle that a trigger's first lines are kept)
    * - DR-24
      - The workload run reaches 2,000 prefetches per 1,000 cycles on its default seed only. On seeds 1, 3, 5 and 6 it gives 1,995 to 1,999, and over 80 seeds the mean is 1,998.2, so the rate of two lines a cycle has no margin.
      - medium

@@ -1266,6 +1266,70 @@
       record_break(0, 8);
       wait_quiet();
       check_counters();
+
+      // PAUSE written right behind a WINDOW_SIZE write while both ports send, with STATUS read in every AHB
+      // cycle after it. CONFIG_BUSY clears only once the core holds the PAUSE, so no request may follow the
+      // read that shows it clear.
+      set_state(STATE_RECORD);
+      begin
+        line_t dense[$];
+        logic [31:0] status;
+        longint sent_before;
+        int reads;
+        align_slot(0);
+        for (int r = 0; r < ROW_SLOTS; r++) begin
+          line_t opening;
+          opening = fresh_line(0);
+          for (int offset = 0; offset < 16; offset++)
+            dense.push_back({opening[45:4], 4'(offset)});
+        end
+        record_program(dense, ASID, 0, 1);
+        record_break(0, 4);
+        expect_indexed(dense[0], ASID, "dense stream");
+        set_state(STATE_REPLAY);
+        sent_before = prefetches_seen;
+        put(KIND_MISS, dense[0], ASID, 0, 0);
+        wait (prefetches_seen > sent_before + 8);
+
+        issue_held = 1;
+        @(negedge ahb_hclk);
+        ahb_busy = 1;
+        ahb_drive_raw(1, HTRANS_NONSEQ, 1, REG_WINDOW_SIZE, HSIZE_WORD);
+        @(negedge ahb_hclk);
+        ahb_hwdata = 32'd4;
+        ahb_drive_raw(1, HTRANS_NONSEQ, 1, REG_CONTROL, HSIZE_WORD);
+        @(negedge ahb_hclk);
+        ahb_hwdata = 32'(STATE_PAUSE);
+        ahb_drive_raw(1, HTRANS_NONSEQ, 0, REG_STATUS, HSIZE_WORD);
+        reads = 0;
+        do begin
+          @(negedge ahb_hclk);
+          ahb_hwdata = $urandom;
+          ahb_drive_raw(1, HTRANS_NONSEQ, 0, REG_STATUS, HSIZE_WORD);
+          #0.001;
+          status = ahb_hrdata;
+          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+            fail("pipelined STATUS read not answered with a zero-wait OKAY");
+          reads++;
+        end while (status[STATUS_CONFIG_BUSY] && reads < 200);
+        pause_expected = 1;
+        note($sformatf("states: CONFIG_BUSY clear in the STATUS read %0d AHB cycles after the PAUSE write", reads));
+        if (status[STATUS_CONFIG_BUSY])
+          fail("CONFIG_BUSY never cleared after the PAUSE write");
+        @(negedge ahb_hclk);
+        ahb_drive_idle();
+        @(posedge ahb_hclk);
+        ahb_busy = 0;
+        registers.write(REG_WINDOW_SIZE, 32'd4);
+        registers.write(REG_CONTROL, 32'(STATE_PAUSE));
+        config_written();
+        wait_live(STATE_PAUSE);
+        model.configure(STATE_PAUSE, 4, registers.bound_low, registers.bound_high, 0);
+        core_cycles(40);
+        set_state(STATE_REPLAY);
+        wait_quiet();
+      end
+      check_counters();
       finish_run();
     endtask
 
@@ -1474,8 +1538,9 @@
       check_counters();
 
       // One line queued, and a credit back on each port in the cycle that a new stream's first lines are kept
-      // (edge 7 of the trigger path). The queue offers its one line alone, on port 0, and the kept lines wait
-      // behind it, so port 1 sends nothing at the next edge and takes the first kept line after it.
+      // (edge 7 of the trigger path). The queue offers its one line alone and the kept lines wait behind it, so
+      // the L2 takes the queued line on port 0 at edge 8, nothing on port 1, and the first kept line on port 1
+      // at edge 9.
       begin
         line_t single[$];
         line_t dense[$];
@@ -1517,6 +1582,8 @@
         trigger_edge = last_take_edge;
         while (core_edge < trigger_edge + 5)
           @(posedge core_clk);
+
+        // One credit on each port, counted at edge 6
         l2_hold = '{0, 0};
         @(posedge core_clk);
         l2_hold = '{1, 1};
