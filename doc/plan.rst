@@ -503,3 +503,85 @@ Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
 with 5% on-chip variation and a 10% derate on the SRAMs, whose Liberty is typical
 only. Sixteen scan chains are stitched after placement: chains 0 to 14 on
 ``core_clk`` and chain 15 on ``ahb_hclk``.
+
+Testbench
+---------
+
+The testbench (``tb/``) drives the three ports, models the L2 and an AHB
+master, and checks every request against the reference model (``model/``).
+A request must carry a line of a released row of an active stream, with its
+row and first bit and even parity, and it needs a credit. No request may come
+in PAUSE or outside the bounds, and no line may be sent again while its first
+copy is among the 64 lines that the filter compares with. At the end of each
+phase the counters are read through a snapshot and compared with the model.
+The sign-off command runs the same bench on the RTL and the netlists, so the
+bench reaches the design only through its ports.
+
+========== ====================================================================
+Run        What it checks
+========== ====================================================================
+workload   recording and replay together at full load, every context busy:
+           records and prefetches per 1,000 cycles over 4,096 cycles
+latency    first useful prefetch at most 8 edges after an uncontended trigger,
+           from every starting slot
+pacing     the accumulated thresholds and the first row's scaling, and two
+           streams paced together in contexts 9 and 10 with the edge at
+           which every row's first and last lines reach the L2
+resets     each reset alone, in mid-traffic and in mid-handshake, and a
+           transfer in the first cycle after each
+states     state changes under traffic, the flush, and a PAUSE written right
+           behind a WINDOW_SIZE write, after which no request may follow the
+           STATUS read that shows CONFIG_BUSY clear
+wrap       a replay that reaches the write pointer, stale, false and
+           lap-aliased index hits
+credits    credits at zero, a credit error, a core reset with requests
+           outstanding, and the queue's offer with one line queued (DR-23)
+bounds     a bound written one word at a time, lines on and beside the edges,
+           bounds lowered in mid-replay
+ahb_map    every register, reset values, responses and unused bits
+streams    the context count, covered hits, BREAK and stream-break records,
+           repeated lines and two contexts on one program
+index      the sweep, the way choice, back-to-back inserts, skipped lookups
+contexts   every context paced at once, and every context waiting at the
+           write pointer beside a row of full footprints
+========== ====================================================================
+
+Where the interface leaves an order or a cycle free, the bench accepts any.
+The pacing run's pair is the exception: the order in which two contexts share
+the lanes is free, but a context that takes one of its lines must offer the
+next one in the following cycle, and only exact edges show a context that
+skips a cycle. Its edges are those of the RTL when the case was written, so a
+change to the replay pipeline or the selection's priority moves them, and the
+failure message gives the edges seen.
+
+``make bench`` (``tb/run.sh``) builds the bench with the RTL's assertions and
+binds two files into the RTL that the sign-off command leaves out. The first
+is the clock-gate checks of ``tb/gate_checks.sv``. The second,
+``tb/idle_reasons.sv``, gives a reason for every cycle of the workload's
+steady window in which an L2 port holds a credit and sends nothing. It names
+the queue offering only its head line, or a selection stopped or short two
+cycles before. Otherwise, because the queue's backlog takes up every supply
+loss until it runs dry, it names the largest loss since the queue last held
+10 lines: filter drops, history reads taken by a lookup, a new stream's first
+record, the record write's bank, read arbitration, or nothing released.
+``PLUSARGS=+seed=N`` draws another stimulus, and ``POWERUP_SEED=N`` starts the
+unreset flops and the SRAM models from random values. Verilator draws the
+stimulus from that seed too unless a ``+seed`` is given, as in the gate
+simulation's random starts.
+
+Mutants
+~~~~~~~
+
+Two of the mutants that the sign-off command draws change no port, and they
+stay survivors:
+
+- An ASID bit inverted in the ingress register (``ingress_asid``). The ASID
+  only hashes and qualifies index entries, and the inverted bit reaches every
+  insert and every lookup alike, so each lookup hits exactly where it would
+  have. Every entry is written after the sweep, so no entry holds the bit
+  uninverted.
+- A context's clock-gate enable stuck at 1 (``gate_enable``). The gate then
+  passes every edge, but the context's registers keep their exact load terms,
+  and a free context that is clocked changes no state that a prepare does not
+  load again. Only the power changes. ``make bench`` catches it with the
+  clock-gate checks.

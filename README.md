@@ -101,9 +101,10 @@ Open (what the sign-off command judges as a miss is listed in
   seeds 1 and 3 and 1,998 in the gate simulation from a random power-up
   state. The shortfall comes from cycles in which the contexts supply fewer
   than two lines.
-- Mutant survivors 4, 23, 92 and 108 have no better test in the sign-off
-  command's bench; 23 and 108 are caught by `make bench` (the RTL's
-  assertions and `tb/gate_checks.sv`), which the command does not run.
+- Two mutants survive the sign-off command's bench because no port can show
+  them (`doc/plan.rst`, Testbench): an ASID bit inverted at ingress (4 in
+  the current draw) and a context's clock-gate enable stuck at 1 (108),
+  which `make bench` catches with `tb/gate_checks.sv`.
 - The detailed route needs about 42 GB and 2 h 43 min on eight threads.
 
 ## Building and testing
