@@ -58,6 +58,8 @@ The records:
   first iteration with 58,957 violations, mostly on M2.
 - ``signoff-global-route.rst``: the sign-off command with every group on the
   global-routed database, and our own checks on it.
+- ``workload-idle-reasons.rst``: the workload's idle L2 port cycles by
+  reason over seeds 1 to 10, and the random power-up starts in RTL (DR-24).
 - ``detail-route-reserve.rst``: the detailed route of the freeze design with
   M2 and M3 in reserve, without violations, and the routed picture. Its
   slack and hold are the sign-off command's, on the extracted routes.

@@ -97,10 +97,14 @@ Open (what the sign-off command judges as a miss is listed in
   (53.8 ps against 45.5 ps), 76 pins over the slew limit at SS and four
   scan ports that meet logic unbuffered, all on the routed freeze design.
 - The prefetch rate has no margin (DR-24). The `workload` run reaches 2,000
-  prefetches per 1,000 cycles on its default seed, but 1,996 to 1,999 on
-  seeds 1 and 3 and 1,998 in the gate simulation from a random power-up
-  state. The shortfall comes from cycles in which the contexts supply fewer
-  than two lines.
+  prefetches per 1,000 cycles on its default seed, but 1,995 to 1,999 on
+  seven of seeds 1 to 10 (1,997.7 on average). The gate simulation's 1,998
+  from random start 3 comes from the stimulus that the start draws, and the
+  RTL gives exactly that figure with it; a random power-up state changes no
+  request. The idle port cycles, counted by reason in
+  `runs/workload-idle-reasons.rst`, end stretches in which the contexts
+  supply fewer than two lines a cycle, with history reads lost mostly to the
+  record write's bank and to lookups.
 - Two mutants survive the sign-off command's bench because no port can show
   them (`doc/plan.rst`, Testbench): an ASID bit inverted at ingress (4 in
   the current draw) and a context's clock-gate enable stuck at 1 (108),
