@@ -97,13 +97,18 @@ Open (what the sign-off command judges as a miss is listed in
   (53.8 ps against 45.5 ps), 76 pins over the slew limit at SS and four
   scan ports that meet logic unbuffered, all on the routed freeze design.
 - The prefetch rate has no margin (DR-24). The `workload` run reaches 2,000
-  prefetches per 1,000 cycles on its default seed, but 1,996 to 1,999 on
-  seeds 1 and 3 and 1,998 in the gate simulation from a random power-up
-  state. The shortfall comes from cycles in which the contexts supply fewer
-  than two lines.
-- Mutant survivors 4, 23, 92 and 108 have no better test in the sign-off
-  command's bench; 23 and 108 are caught by `make bench` (the RTL's
-  assertions and `tb/gate_checks.sv`), which the command does not run.
+  prefetches per 1,000 cycles on its default seed, but 1,995 to 1,999 on
+  seven of seeds 1 to 10 (1,997.7 on average). The gate simulation's 1,998
+  from random start 3 comes from the stimulus that the start draws, and the
+  RTL gives exactly that figure with it; a random power-up state changes no
+  request. The idle port cycles, counted by reason in
+  `runs/workload-idle-reasons.rst`, end stretches in which the contexts
+  supply fewer than two lines a cycle, with history reads lost mostly to the
+  record write's bank and to lookups.
+- Two mutants survive the sign-off command's bench because no port can show
+  them (`doc/plan.rst`, Testbench): an ASID bit inverted at ingress (4 in
+  the current draw) and a context's clock-gate enable stuck at 1 (108),
+  which `make bench` catches with `tb/gate_checks.sv`.
 - The detailed route needs about 42 GB and 2 h 43 min on eight threads.
 
 ## Building and testing
@@ -122,7 +127,7 @@ the last rehearsal in a clean clone, beside other runs). Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator, with the RTL's assertions and the clock-gate checks of `tb/gate_checks.sv`, and runs every run |
+| `make bench` | builds the testbench with Verilator, with the RTL's assertions, the clock-gate checks of `tb/gate_checks.sv` and the count of idle L2 port cycles by reason of `tb/idle_reasons.sv`, and runs every run; `PLUSARGS=+seed=N` draws another stimulus and `POWERUP_SEED=N` starts the unreset flops and the SRAM models from random values |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow stages up to placement, each saving a database under `build/flow/` (placement is global placement with scan stitching, then repair and legalization) |
 | `make cts`, `global-route`, `route`, `final`, `gds` | the clock trees with hold repair at both corners, global routing on M2 to M7, detailed routing with antenna repair, fill and the final database, and the GDS (`make final-picture` draws the routed layout) |
 | `make handoff` | the hand-off views under `build/handoff/`: GDS, LEF, Liberty at the slow and fast corners (each written in a session of its own), netlist, SPEF and the SDC of each mode |
