@@ -91,9 +91,16 @@ $(FLOW_BUILD)/bump_sources.toml: $(call flow_stamp,flow/bump_sources.tcl $(FLOW_
 $(FLOW_BUILD)/3_place.png: $(call flow_stamp,flow/snapshot.py $(FLOW_BUILD)/3_place.odb)
 	klayout -zz -r flow/snapshot.py -rd def_file=$(FLOW_BUILD)/3_place.def -rd png_file=$@
 
-# Routed picture; the copy in runs/ is reduced to 600 x 400 pixels and 64
-# colours (convert -resize 600x400 -colors 64).
+# Unit map of the final database, small enough to go into runs/ as it is
 $(FLOW_BUILD)/6_final.png: $(call flow_stamp,flow/snapshot.py $(FLOW_BUILD)/6_final.odb)
+	@mkdir -p $(FLOW_LOGS)
+	klayout -zz -r flow/snapshot.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd png_file=$@ -rd units=1 \
+	  > $(FLOW_LOGS)/final_picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/final_picture.log; exit 1; }
+	grep " cells$$" $(FLOW_LOGS)/final_picture.log
+
+# Routed wires of M4 to M7; a copy in runs/ is reduced to 600 x 400 pixels
+# and 64 colours (convert -resize 600x400 -colors 64).
+$(FLOW_BUILD)/6_final_wires.png: $(call flow_stamp,flow/snapshot.py $(FLOW_BUILD)/6_final.odb)
 	klayout -zz -r flow/snapshot.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd png_file=$@ -rd wires=1
 
 # Hand-off views
@@ -113,7 +120,7 @@ handoff: $(HANDOFF)/frontage_ipf_slow.lib $(HANDOFF)/frontage_ipf_fast.lib $(FLO
 	cp constraints/shift.sdc $(HANDOFF)/frontage_ipf_shift.sdc
 	ls -l $(HANDOFF)
 
-.PHONY: synth floorplan scan pdn bump-sources place cts global-route route final gds final-picture
+.PHONY: synth floorplan scan pdn bump-sources place cts global-route route final gds final-picture final-wires-picture
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 scan: $(FLOW_BUILD)/2_scan.odb
@@ -126,6 +133,7 @@ route: $(FLOW_BUILD)/5_route.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 final-picture: $(FLOW_BUILD)/6_final.png
+final-wires-picture: $(FLOW_BUILD)/6_final_wires.png
 
 # Placement check
 .PHONY: check-placed check-placed-bad
