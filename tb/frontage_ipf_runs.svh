@@ -616,6 +616,110 @@
       check_counters();
     endtask
 
+    // A stream that holds a context and sends nothing. Its trigger sits alone in the last slot of a row
+    // counted at 4,000 demand lines, so with a window of one its next row waits for 500.
+    task hold_context();
+      line_t trigger;
+      align_slot(7);
+      row_target[int'(model.wp[10:3])] = 4000;
+      trigger = fresh_line();
+      record_miss(trigger, ASID, 0, 2);
+      record_break(0, 2);
+      expect_indexed(trigger, ASID, "holding stream");
+      held_triggers.push_back(trigger);
+    endtask
+
+    line_t held_triggers[$];
+
+    // Edges from the releasing transfer to the first and last line of each row of the pair, for stream A then B.
+    // They are the RTL's own edges when the case was written. They follow the replay pipeline and the selection's
+    // rotating priority, so a change to either moves them, and the failure message gives the edges seen.
+    localparam int PAIR_ROWS = 4;
+    localparam int PAIR_EDGES[2][PAIR_ROWS][2] = '{
+      '{'{8, 20}, '{13, 24}, '{13, 24}, '{13, 26}},
+      '{'{8, 30}, '{12, 36}, '{12, 36}, '{12, 36}}
+    };
+
+    // Two streams paced together in the contexts after the held ones, A of two-line records and B of
+    // four-line records. Each cycle in which A offers two lines, B gets one lane and keeps lines for the next
+    // cycle, so the edge at which each row's lines leave depends on B's count of buffered lines after a take.
+    task pacing_pair(int held);
+      line_t stream[2][$];
+      int first_row[2];
+      longint release_edge[PAIR_ROWS][2];
+
+      note($sformatf("pacing: two streams behind %0d held contexts", held));
+      core_reset(5);
+      after_core_reset();
+      set_state(STATE_RECORD);
+      set_window(1);
+      held_triggers.delete();
+      for (int i = 0; i < held; i++)
+        hold_context();
+
+      // Rows of 16 demand lines, so both streams share every threshold
+      for (int s = 0; s < 2; s++) begin
+        align_slot(0);
+        first_row[s] = int'(model.wp[10:3]);
+        for (int r = 0; r < PAIR_ROWS; r++)
+          row_target[first_row[s] + r] = 16;
+        for (int i = 0; i < PAIR_ROWS * ROW_SLOTS; i++)
+          add_record(stream[s], fresh_line(-1, ASID, 1 + 2 * s), 1 + 2 * s);
+        record_program(stream[s], ASID, 0, 1);
+        record_break(0, 4);
+        expect_indexed(stream[s][0], ASID, "paced pair");
+      end
+      row_target.delete();
+
+      set_state(STATE_REPLAY);
+      foreach (held_triggers[i])
+        put(KIND_MISS, held_triggers[i], ASID, 0, 4);
+      wait_quiet();
+      watch_payloads();
+      line_sent_edge.delete();
+      line_sends.delete();
+      sends_watch = 1;
+      put(KIND_MISS, stream[0][0], ASID, 0, 0);
+      release_edge[0][0] = last_take_edge;
+      put(KIND_MISS, stream[1][0], ASID, 0, 40);
+      release_edge[0][1] = last_take_edge;
+      for (int r = 1; r < PAIR_ROWS; r++) begin
+        put(KIND_COUNT, '0, ASID, 15, 0);
+        put(KIND_COUNT, '0, ASID, 1, 60);
+        release_edge[r] = '{last_take_edge, last_take_edge};
+      end
+      wait_quiet();
+      sends_watch = 0;
+      end_payload_watch();
+
+      // First and last line of every row against the edges of its release
+      for (int s = 0; s < 2; s++) begin
+        for (int r = 0; r < PAIR_ROWS; r++) begin
+          longint first;
+          longint last;
+          first = -1;
+          last = -1;
+          for (int i = r * ROW_SLOTS * (2 + 2 * s); i < (r + 1) * ROW_SLOTS * (2 + 2 * s); i++) begin
+            line_t line;
+            line = stream[s][i];
+            if (!line_sent_edge.exists(line)) begin
+              if (i > 0)
+                fail($sformatf("pair stream %0d: line %h of row %0d never sent", s, line, r));
+              continue;
+            end
+            if (first < 0 || line_sent_edge[line] - release_edge[r][s] < first)
+              first = line_sent_edge[line] - release_edge[r][s];
+            if (line_sent_edge[line] - release_edge[r][s] > last)
+              last = line_sent_edge[line] - release_edge[r][s];
+          end
+          if (first != PAIR_EDGES[s][r][0] || last != PAIR_EDGES[s][r][1])
+            fail($sformatf("pair stream %0d row %0d: lines at edges %0d to %0d after the release, expected %0d to %0d",
+                           s, r, first, last, PAIR_EDGES[s][r][0], PAIR_EDGES[s][r][1]));
+        end
+      end
+      check_counters();
+    endtask
+
     task test_pacing();
       power_up();
       pacing_case(0, 2, '{80, 80, 80, 80, 80, 80, 80, 80, 80, 80, 80}, 1);
@@ -623,6 +727,8 @@
       pacing_case(3, 3, '{40, 120, 8, 0, 200, 16, 64, 30, 90, 10, 50, 25}, 1);
       pacing_case(7, 1, '{15, 0, 33, 7, 100, 1, 2, 3, 44, 9}, 1);
       pacing_case(2, 4, '{70, 70, 5, 300, 12, 12, 12, 40, 40, 40, 40, 40, 40}, 0);
+      // The pair runs in contexts 9 and 10, which the single streams never reach
+      pacing_pair(MIN_CONTEXTS - 3);
       finish_run();
     endtask
 
@@ -1160,6 +1266,70 @@
       record_break(0, 8);
       wait_quiet();
       check_counters();
+
+      // PAUSE written right behind a WINDOW_SIZE write while both ports send, with STATUS read in every AHB
+      // cycle after it. CONFIG_BUSY clears only once the core holds the PAUSE, so no request may follow the
+      // read that shows it clear.
+      set_state(STATE_RECORD);
+      begin
+        line_t dense[$];
+        logic [31:0] status;
+        longint sent_before;
+        int reads;
+        align_slot(0);
+        for (int r = 0; r < ROW_SLOTS; r++) begin
+          line_t opening;
+          opening = fresh_line(0);
+          for (int offset = 0; offset < 16; offset++)
+            dense.push_back({opening[45:4], 4'(offset)});
+        end
+        record_program(dense, ASID, 0, 1);
+        record_break(0, 4);
+        expect_indexed(dense[0], ASID, "dense stream");
+        set_state(STATE_REPLAY);
+        sent_before = prefetches_seen;
+        put(KIND_MISS, dense[0], ASID, 0, 0);
+        wait (prefetches_seen > sent_before + 8);
+
+        issue_held = 1;
+        @(negedge ahb_hclk);
+        ahb_busy = 1;
+        ahb_drive_raw(1, HTRANS_NONSEQ, 1, REG_WINDOW_SIZE, HSIZE_WORD);
+        @(negedge ahb_hclk);
+        ahb_hwdata = 32'd4;
+        ahb_drive_raw(1, HTRANS_NONSEQ, 1, REG_CONTROL, HSIZE_WORD);
+        @(negedge ahb_hclk);
+        ahb_hwdata = 32'(STATE_PAUSE);
+        ahb_drive_raw(1, HTRANS_NONSEQ, 0, REG_STATUS, HSIZE_WORD);
+        reads = 0;
+        do begin
+          @(negedge ahb_hclk);
+          ahb_hwdata = $urandom;
+          ahb_drive_raw(1, HTRANS_NONSEQ, 0, REG_STATUS, HSIZE_WORD);
+          #0.001;
+          status = ahb_hrdata;
+          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+            fail("pipelined STATUS read not answered with a zero-wait OKAY");
+          reads++;
+        end while (status[STATUS_CONFIG_BUSY] && reads < 200);
+        pause_expected = 1;
+        note($sformatf("states: CONFIG_BUSY clear in the STATUS read %0d AHB cycles after the PAUSE write", reads));
+        if (status[STATUS_CONFIG_BUSY])
+          fail("CONFIG_BUSY never cleared after the PAUSE write");
+        @(negedge ahb_hclk);
+        ahb_drive_idle();
+        @(posedge ahb_hclk);
+        ahb_busy = 0;
+        registers.write(REG_WINDOW_SIZE, 32'd4);
+        registers.write(REG_CONTROL, 32'(STATE_PAUSE));
+        config_written();
+        wait_live(STATE_PAUSE);
+        model.configure(STATE_PAUSE, 4, registers.bound_low, registers.bound_high, 0);
+        core_cycles(40);
+        set_state(STATE_REPLAY);
+        wait_quiet();
+      end
+      check_counters();
       finish_run();
     endtask
 
@@ -1365,6 +1535,77 @@
       put(KIND_MISS, heads[2], ASID, 0, 0);
       put(KIND_MISS, heads[1], ASID, 0, 0);
       wait_quiet();
+      check_counters();
+
+      // One line queued, and a credit back on each port in the cycle that a new stream's first lines are kept
+      // (edge 7 of the trigger path). The queue offers its one line alone and the kept lines wait behind it, so
+      // the L2 takes the queued line on port 0 at edge 8, nothing on port 1, and the first kept line on port 1
+      // at edge 9.
+      begin
+        line_t single[$];
+        line_t dense[$];
+        longint trigger_edge;
+        line_t after_credit[$];
+
+        set_state(STATE_RECORD);
+        align_slot(0);
+        add_record(single, fresh_line(-1, ASID, 1), 1);
+        for (int r = 0; r < 4; r++)
+          add_record(single, fresh_line(-1, ASID, 3), 3);
+        record_program(single, ASID, 0, 1);
+        record_break(0, 4);
+        expect_indexed(single[0], ASID, "queued stream");
+        align_slot(0);
+        for (int r = 0; r < ROW_SLOTS; r++) begin
+          line_t opening;
+          opening = fresh_line(0);
+          for (int offset = 0; offset < 16; offset++)
+            dense.push_back({opening[45:4], 4'(offset)});
+        end
+        record_program(dense, ASID, 0, 1);
+        record_break(0, 4);
+        expect_indexed(dense[0], ASID, "dense stream");
+        set_state(STATE_REPLAY);
+
+        // Sixteen lines take every credit and the seventeenth stays queued
+        l2_hold = '{1, 1};
+        put(KIND_MISS, single[0], ASID, 0, 0);
+        core_cycles(60);
+        if (requests_taken[0] + requests_taken[1] != longint'(2 * L2_QUEUE_DEPTH) + credits_seen[0] + credits_seen[1] ||
+            l2_arrival[0].size() != L2_QUEUE_DEPTH || l2_arrival[1].size() != L2_QUEUE_DEPTH)
+          fail("bench: the queued stream did not take every credit");
+
+        line_sent_edge.delete();
+        line_sends.delete();
+        sends_watch = 1;
+        put(KIND_MISS, dense[0], ASID, 0, 0);
+        trigger_edge = last_take_edge;
+        while (core_edge < trigger_edge + 5)
+          @(posedge core_clk);
+
+        // One credit on each port, counted at edge 6
+        l2_hold = '{0, 0};
+        @(posedge core_clk);
+        l2_hold = '{1, 1};
+        core_cycles(8);
+        sends_watch = 0;
+
+        foreach (line_sent_edge[line])
+          after_credit.push_back(line);
+        after_credit.sort() with (line_sent_edge[item]);
+        if (after_credit.size() != 2) begin
+          fail($sformatf("%0d requests after one credit returned on each port, expected 2", after_credit.size()));
+        end else begin
+          if (after_credit[0] != single[single.size() - 1] || line_sent_edge[after_credit[0]] != trigger_edge + 8)
+            fail($sformatf("line %h sent %0d edges after the trigger, expected the queued line %h at edge 8",
+                           after_credit[0], line_sent_edge[after_credit[0]] - trigger_edge, single[single.size() - 1]));
+          if (after_credit[1] != dense[1] || line_sent_edge[after_credit[1]] != trigger_edge + 9)
+            fail($sformatf("line %h sent %0d edges after the trigger, expected the first kept line %h at edge 9",
+                           after_credit[1], line_sent_edge[after_credit[1]] - trigger_edge, dense[1]));
+        end
+        l2_hold = '{0, 0};
+        wait_quiet();
+      end
       check_counters();
       finish_run();
     endtask
@@ -1994,7 +2235,9 @@
           start_counters = counters;
           window_start_edge = core_edge;
           window_prefetches = 0;
+          steady_window = 1;
           core_cycles(4096);
+          steady_window = 0;
           prefetches = window_prefetches;
           window_end_edge = core_edge;
           take_snapshot();
