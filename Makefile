@@ -7,6 +7,7 @@ CONFIG := signoff/frontage_ipf.toml
 all: place
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # Testbench on the RTL, with the RTL's assertions and the clock-gate checks
 # of tb/gate_checks.sv, which the sign-off command's bench leaves out

@@ -96,23 +96,6 @@ $(FLOW_BUILD)/3_place.png: $(call flow_stamp,flow/snapshot.py $(FLOW_BUILD)/3_pl
 $(FLOW_BUILD)/6_final.png: $(call flow_stamp,flow/snapshot.py $(FLOW_BUILD)/6_final.odb)
 	klayout -zz -r flow/snapshot.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd png_file=$@ -rd wires=1
 
-# Hand-off views
-# Each corner's timing model is written in a session of its own.
-HANDOFF = build/handoff
-
-$(HANDOFF)/frontage_ipf_%.lib: $(call flow_stamp,flow/abstract.tcl $(FLOW_BUILD)/6_final.odb $(FLOW_SDC))
-	@mkdir -p $(HANDOFF) $(FLOW_LOGS)
-	ABSTRACT_CORNER=$* $(FLOW_OPENROAD) flow/abstract.tcl > $(FLOW_LOGS)/abstract_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/abstract_$*.log; exit 1; }
-
-.PHONY: handoff
-handoff: $(HANDOFF)/frontage_ipf_slow.lib $(HANDOFF)/frontage_ipf_fast.lib $(FLOW_BUILD)/6_final.gds
-	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF)/frontage_ipf.gds
-	cp $(FLOW_BUILD)/6_final.v $(HANDOFF)/frontage_ipf.v
-	cp $(FLOW_BUILD)/6_final.spef $(HANDOFF)/frontage_ipf.spef
-	cp constraints/func.sdc $(HANDOFF)/frontage_ipf_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/frontage_ipf_shift.sdc
-	ls -l $(HANDOFF)
-
 .PHONY: synth floorplan scan pdn bump-sources place cts global-route route final gds final-picture
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
