@@ -1,4 +1,4 @@
-# Hand-off views of frontage_ipf
+# Hand-off views of frontage_ipf and their read-back
 
 HANDOFF = build/handoff
 HANDOFF_WORK = $(HANDOFF)/work
@@ -84,3 +84,91 @@ HANDOFF_VIEWS = $(HANDOFF)/frontage_ipf.gds $(HANDOFF)/frontage_ipf.lef $(HANDOF
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF)
+
+# Read-back
+# Each view is read back in a tool session of its own. The abstract is placed
+# in a one-instance top, driven and loaded as the port budgets assume, and its
+# port timing is compared with the block's own netlist and SPEF at each
+# corner. A step that cannot run fails, and handoff-check fails if any did.
+HANDOFF_CHECK ?= build/handoff_check
+HANDOFF_BLOCK_CHECK ?= $(HANDOFF_CHECK)
+HANDOFF_TOLERANCE ?= 5
+HANDOFF_PESSIMISM ?= 30
+HANDOFF_STA = sta -no_splash -threads 4 -exit
+HANDOFF_CHECK_STEPS = gds lef netlist $(foreach corner,$(HANDOFF_CORNERS),block-$(corner)) shift \
+  $(foreach corner,$(HANDOFF_CORNERS),top-$(corner) compare-$(corner))
+export HANDOFF_CHECK
+
+.PHONY: handoff-check handoff-check-gds handoff-check-lef handoff-check-netlist handoff-check-shift
+handoff-check-gds:
+	@mkdir -p $(HANDOFF_CHECK)
+	$(PYTHON_EXE) scripts/check_gds.py --gds $(HANDOFF)/frontage_ipf.gds --lef $(HANDOFF)/frontage_ipf.lef \
+	  --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --cells "$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LRS]*_220121a.gds"
+
+handoff-check-lef:
+	@mkdir -p $(HANDOFF_CHECK)
+	CHECK_LEF=$(HANDOFF)/frontage_ipf.lef CHECK_DEF=$(HANDOFF_FROM).def $(HANDOFF_OPENROAD) scripts/check_lef.tcl
+
+handoff-check-netlist:
+	@mkdir -p $(HANDOFF_CHECK)
+	CHECK_DEF=$(HANDOFF_FROM).def $(HANDOFF_OPENROAD) scripts/check_netlist.tcl
+
+handoff-check-block-%:
+	@mkdir -p $(HANDOFF_CHECK)
+	CHECK_CORNER=$* CHECK_MODE=func $(HANDOFF_STA) scripts/handoff_block.tcl
+
+handoff-check-shift:
+	@mkdir -p $(HANDOFF_CHECK)
+	CHECK_CORNER=slow CHECK_MODE=shift $(HANDOFF_STA) scripts/handoff_block.tcl
+
+handoff-check-top-%:
+	@mkdir -p $(HANDOFF_CHECK)
+	python3 scripts/handoff_top.py --lef $(HANDOFF)/frontage_ipf.lef --lib $(HANDOFF)/frontage_ipf_$*.lib \
+	  --arrivals $(HANDOFF_BLOCK_CHECK)/block_func_$*_clocks.tsv --verilog $(HANDOFF_CHECK)/top.v --sdc $(HANDOFF_CHECK)/top_$*.sdc
+	CHECK_CORNER=$* CHECK_LEF=$(HANDOFF)/frontage_ipf.lef CHECK_LIB=$(HANDOFF)/frontage_ipf_$*.lib \
+	  CHECK_EARLY_LIB=$(HANDOFF)/frontage_ipf_$*_early.lib $(HANDOFF_OPENROAD) scripts/handoff_top.tcl
+
+handoff-check-compare-%:
+	python3 scripts/handoff_compare.py --block $(HANDOFF_BLOCK_CHECK)/block_func_$*.tsv --top $(HANDOFF_CHECK)/top_$*.tsv \
+	  --corner $* --tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM) --out $(HANDOFF_CHECK)/compare_$*.tsv
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK)
+	@status=0; \
+	for step in $(HANDOFF_CHECK_STEPS); do \
+	  log=$(HANDOFF_CHECK)/$$step.log; \
+	  if $(MAKE) --no-print-directory handoff-check-$$step > $$log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
+	  printf '%-12s %s\n' $$step $$result; \
+	  grep -e "^FAIL" -e "^PASS" $$log | sed 's/^/  /'; \
+	  test $$result = pass || tail -5 $$log | sed 's/^/  | /'; \
+	done; \
+	exit $$status
+
+# Each case spoils a copy of one view, or names views of its own, and
+# passes only when one of its steps fails on the check named in its first
+# line. The block's own timing comes from the last handoff-check.
+HANDOFF_CASES = $(basename $(notdir $(wildcard tests/cases/handoff_check/*.sh)))
+
+.PHONY: handoff-check-bad
+handoff-check-bad:
+	@test -n "$(HANDOFF_CASES)" || { echo "no bad cases in tests/cases/handoff_check"; exit 1; }
+	@test -f $(HANDOFF_CHECK)/block_func_slow.tsv || { echo "run make handoff-check first"; exit 1; }
+	@for case in $(HANDOFF_CASES); do \
+	  script=tests/cases/handoff_check/$$case.sh; \
+	  expected=$$(sed -n 's/^# expect: //p' $$script); \
+	  steps=$$(sed -n 's/^# steps: //p' $$script); \
+	  work=$(HANDOFF_CHECK)/cases/$$case; \
+	  log=$$work/result.log; \
+	  test -n "$$expected" -a -n "$$steps" || { echo "$$case: no expected check or steps"; exit 1; }; \
+	  rm -rf $$work; mkdir -p $$work/views $$work/check; \
+	  for view in $(HANDOFF)/frontage_ipf*; do ln -s $$(realpath $$view) $$work/views/; done; \
+	  HANDOFF=$(HANDOFF) CASE_VIEWS=$$work/views sh $$script > $$log 2>&1 || { echo "$$case: case did not build"; tail -5 $$log; exit 1; }; \
+	  failed=0; \
+	  for step in $$steps; do \
+	    $(MAKE) --no-print-directory handoff-check-$$step HANDOFF=$$work/views HANDOFF_CHECK=$$work/check \
+	      HANDOFF_BLOCK_CHECK=$(HANDOFF_CHECK) >> $$log 2>&1 || failed=1; \
+	  done; \
+	  test $$failed = 1 || { echo "$$case: the check passed a bad view"; exit 1; }; \
+	  grep -q "^FAIL $$expected:" $$log || { echo "$$case: failed, but not on $$expected"; tail -12 $$log; exit 1; }; \
+	  grep "^FAIL $$expected:" $$log | head -3 | sed "s/^/$$case: /"; \
+	done

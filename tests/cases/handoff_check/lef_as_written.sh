@@ -1,0 +1,5 @@
+# expect: obstructions
+# steps: lef
+# The abstract as write_abstract_lef gives it: supply slivers at the die edge and M8 and M9 obstructed.
+rm "$CASE_VIEWS/frontage_ipf.lef"
+cp "$HANDOFF/work/frontage_ipf_writer.lef" "$CASE_VIEWS/frontage_ipf.lef"
