@@ -59,15 +59,26 @@ check-final-bad: $(FINAL_DB)
 	done
 
 # IR maps at 1.25 times the workload's power, from the sign-off run's voltage files
+# Each SRAM is held at exactly its stated power: the drop of the SRAMs' share
+# beyond it is solved on the sign-off run's grid and taken off the scaled map.
 IR_SIGNOFF ?= build/signoff/frontage_ipf
+IR_SRAM = build/ir_maps/sram
 IR_BAD_CASES = $(notdir $(patsubst %/expect,%,$(wildcard tests/cases/ir_maps/*/expect)))
 
-.PHONY: ir-maps ir-maps-bad
-ir-maps:
-	python3 scripts/ir_maps.py --ir $(IR_SIGNOFF)/ir --out build/ir_maps
+$(IR_SRAM)/sram_power.tsv: $(IR_SIGNOFF)/power/instances.tsv scripts/ir_maps.py signoff/frontage_ipf.limits.toml
+	python3 scripts/ir_maps.py --instances $< --sram-power $@
 
-# Each case holds hand-written voltage files and passes only when the script
-# fails on the rail or step named in its expect file.
+$(IR_SRAM)/%.voltage.csv: $(IR_SRAM)/sram_power.tsv scripts/ir_sram.tcl $(IR_SIGNOFF)/ir/%.voltage.csv
+	IR_SIGNOFF=$(IR_SIGNOFF) IR_NET=$* IR_OUT=$(IR_SRAM) openroad -exit -no_splash -threads 4 scripts/ir_sram.tcl \
+	  > $(IR_SRAM)/$*.log 2>&1 || { tail -20 $(IR_SRAM)/$*.log; rm -f $@; exit 1; }
+
+.PHONY: ir-maps ir-maps-bad
+ir-maps: $(IR_SRAM)/VDD.voltage.csv $(IR_SRAM)/VSS.voltage.csv
+	python3 scripts/ir_maps.py --ir $(IR_SIGNOFF)/ir --sram $(IR_SRAM) --out build/ir_maps
+
+# Each case holds hand-written voltage files, with those of the SRAMs' share
+# where it has them, and passes only when the script fails on the rail or
+# step named in its expect file.
 ir-maps-bad:
 	@rm -rf build/ir_maps/cases
 	@mkdir -p build/ir_maps/cases
@@ -76,7 +87,9 @@ ir-maps-bad:
 	  expected=$$(cat tests/cases/ir_maps/$$case/expect); \
 	  log=build/ir_maps/cases/$$case.log; \
 	  test -n "$$expected" || { echo "$$case: no expected check"; exit 1; }; \
-	  if python3 scripts/ir_maps.py --config tests/cases/ir_maps/power.toml --ir tests/cases/ir_maps/$$case/ir --out build/ir_maps/cases/$$case > $$log 2>&1; then \
+	  sram=; test -d tests/cases/ir_maps/$$case/sram && sram="--sram tests/cases/ir_maps/$$case/sram"; \
+	  if python3 scripts/ir_maps.py --config tests/cases/ir_maps/power.toml --ir tests/cases/ir_maps/$$case/ir $$sram \
+	      --out build/ir_maps/cases/$$case > $$log 2>&1; then \
 	    echo "$$case: the script passed a bad input"; exit 1; \
 	  fi; \
 	  grep -q "^FAIL $$expected:" $$log || { echo "$$case: failed, but not on $$expected"; tail -12 $$log; exit 1; }; \

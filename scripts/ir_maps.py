@@ -21,12 +21,57 @@ HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"
 DEFAULT_CORNER = "TT"
 
 MAP_BINS = 160
-BIN_PIXELS = 4
-BAR_PIXELS = 16
+BIN_PIXELS = 2
+BAR_PIXELS = 10
+CROSS_PIXELS = 6
 EMPTY = (235, 235, 235)
 OVER = (255, 0, 255)
 RAMP = ((0.0, (40, 20, 90)), (0.25, (50, 110, 220)), (0.5, (40, 190, 130)),
         (0.75, (240, 200, 40)), (1.0, (200, 30, 30)))
+
+
+# Caption font, 5 x 7 pixels a character
+GLYPHS = {
+    "0": (".###.", "#...#", "#..##", "#.#.#", "##..#", "#...#", ".###."),
+    "1": ("..#..", ".##..", "..#..", "..#..", "..#..", "..#..", ".###."),
+    "2": (".###.", "#...#", "....#", "...#.", "..#..", ".#...", "#####"),
+    "3": ("####.", "....#", "....#", ".###.", "....#", "....#", "####."),
+    "4": ("...#.", "..##.", ".#.#.", "#..#.", "#####", "...#.", "...#."),
+    "5": ("#####", "#....", "####.", "....#", "....#", "#...#", ".###."),
+    "6": (".###.", "#....", "#....", "####.", "#...#", "#...#", ".###."),
+    "7": ("#####", "....#", "...#.", "..#..", ".#...", ".#...", ".#..."),
+    "8": (".###.", "#...#", "#...#", ".###.", "#...#", "#...#", ".###."),
+    "9": (".###.", "#...#", "#...#", ".####", "....#", "....#", ".###."),
+    "A": (".###.", "#...#", "#...#", "#####", "#...#", "#...#", "#...#"),
+    "B": ("####.", "#...#", "#...#", "####.", "#...#", "#...#", "####."),
+    "C": (".###.", "#...#", "#....", "#....", "#....", "#...#", ".###."),
+    "D": ("####.", "#...#", "#...#", "#...#", "#...#", "#...#", "####."),
+    "E": ("#####", "#....", "#....", "####.", "#....", "#....", "#####"),
+    "F": ("#####", "#....", "#....", "####.", "#....", "#....", "#...."),
+    "G": (".###.", "#...#", "#....", "#.###", "#...#", "#...#", ".####"),
+    "H": ("#...#", "#...#", "#...#", "#####", "#...#", "#...#", "#...#"),
+    "I": (".###.", "..#..", "..#..", "..#..", "..#..", "..#..", ".###."),
+    "K": ("#...#", "#..#.", "#.#..", "##...", "#.#..", "#..#.", "#...#"),
+    "L": ("#....", "#....", "#....", "#....", "#....", "#....", "#####"),
+    "M": ("#...#", "##.##", "#.#.#", "#.#.#", "#...#", "#...#", "#...#"),
+    "N": ("#...#", "##..#", "#.#.#", "#..##", "#...#", "#...#", "#...#"),
+    "O": (".###.", "#...#", "#...#", "#...#", "#...#", "#...#", ".###."),
+    "P": ("####.", "#...#", "#...#", "####.", "#....", "#....", "#...."),
+    "R": ("####.", "#...#", "#...#", "####.", "#.#..", "#..#.", "#...#"),
+    "S": (".####", "#....", "#....", ".###.", "....#", "....#", "####."),
+    "T": ("#####", "..#..", "..#..", "..#..", "..#..", "..#..", "..#.."),
+    "U": ("#...#", "#...#", "#...#", "#...#", "#...#", "#...#", ".###."),
+    "V": ("#...#", "#...#", "#...#", "#...#", "#...#", ".#.#.", "..#.."),
+    "W": ("#...#", "#...#", "#...#", "#.#.#", "#.#.#", "#.#.#", ".#.#."),
+    "X": ("#...#", "#...#", ".#.#.", "..#..", ".#.#.", "#...#", "#...#"),
+    ".": (".....", ".....", ".....", ".....", ".....", ".##..", ".##.."),
+    ",": (".....", ".....", ".....", ".....", ".##..", "..#..", ".#..."),
+    "%": ("##...", "##..#", "...#.", "..#..", ".#...", "#..##", "...##"),
+    "(": ("...#.", "..#..", ".#...", ".#...", ".#...", "..#..", "...#."),
+    ")": (".#...", "..#..", "...#.", "...#.", "...#.", "..#..", ".#..."),
+    "-": (".....", ".....", ".....", "#####", ".....", ".....", "....."),
+    " ": (".....", ".....", ".....", ".....", ".....", ".....", "....."),
+}
 
 
 class InputError(Exception):
@@ -42,6 +87,12 @@ def arguments():
     parser.add_argument("--supply", type=float, help="supply in volts, instead of the power corner's")
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--limit", type=float, default=3.0, help="percent of the supply at the scaled power")
+    parser.add_argument("--sram", help="voltage files of the SRAMs' share (scripts/ir_sram.tcl), to hold each SRAM "
+                                       "at exactly its stated power")
+    parser.add_argument("--sram-power", metavar="TSV", help="write each SRAM's share of power for scripts/ir_sram.tcl "
+                                                            "and stop")
+    parser.add_argument("--instances", default="build/signoff/frontage_ipf/power/instances.tsv",
+                        help="sign-off's power of each instance")
     return parser.parse_args()
 
 
@@ -104,6 +155,35 @@ def report_supply(ir_folder):
     return millivolts / 10.0 / percent, path
 
 
+# SRAM share
+# Sign-off powers each SRAM with its stated figure plus the switching of its
+# pins, and the scaled map would scale both. The share written here is what
+# each SRAM draws beyond its stated figure at the scaled power.
+def write_sram_power(options):
+    config = load_config(options.config)
+    stated = config.get("power", {}).get("macro_mw", {})
+    if not stated:
+        raise InputError(f"{options.config} and its includes state no power.macro_mw")
+    if not os.path.isfile(options.instances):
+        raise InputError(f"{options.instances} is missing")
+    rows = []
+    with open(options.instances, newline="") as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            if row["cell"] in stated:
+                signoff = float(row["total_w"]) + stated[row["cell"]] / 1e3
+                rows.append((row["instance"], row["cell"], signoff, options.scale * signoff - stated[row["cell"]] / 1e3))
+    if not rows:
+        raise InputError(f"{options.instances} holds no instance of {', '.join(stated)}")
+    os.makedirs(os.path.dirname(os.path.abspath(options.sram_power)), exist_ok=True)
+    with open(options.sram_power, "w") as stream:
+        for instance, _, _, share in rows:
+            stream.write(f"{instance}\t{share:.6e}\n")
+    for instance, cell, signoff, share in rows:
+        print(f"{instance} ({cell}): {1e3 * signoff:.3f} mW in sign-off, {1e3 * share:.3f} mW beyond its stated "
+              f"{stated[cell]:g} mW at {options.scale:g} times")
+    return 0
+
+
 # Voltage files
 def read_voltages(path):
     if not os.path.isfile(path):
@@ -160,8 +240,25 @@ def write_png(path, pixels):
         stream.write(chunk(b"IEND", b""))
 
 
-def draw_map(path, nodes, drops, limit):
-    """Worst scaled drop in each bin, north up, on a fixed scale from 0 to the limit."""
+def caption(lines, width):
+    """Rows of pixels that write the lines in black on white."""
+    rows = [[(255, 255, 255)] * width for _ in range(2)]
+    for text in lines:
+        block = [[(255, 255, 255)] * width for _ in range(9)]
+        for index, character in enumerate(text.upper()):
+            glyph = GLYPHS.get(character, GLYPHS[" "])
+            for row, bits in enumerate(glyph):
+                for column, bit in enumerate(bits):
+                    x = 2 + 6 * index + column
+                    if bit == "#" and x < width:
+                        block[row + 1][x] = (0, 0, 0)
+        rows += block
+    return rows
+
+
+def draw_map(path, nodes, drops, limit, marked, lines):
+    """Worst scaled drop in each bin, north up, on a fixed scale from 0 to the limit, with a cross on one node
+    and the lines written under it."""
     xs = [node[2] for node in nodes]
     ys = [node[3] for node in nodes]
     left, bottom = min(xs), min(ys)
@@ -182,7 +279,15 @@ def draw_map(path, nodes, drops, limit):
         for column in range(columns):
             share = None if worst[row][column] is None else worst[row][column] / limit
             line += [colour(share)] * BIN_PIXELS
-        pixels += [line] * BIN_PIXELS
+        pixels += [list(line) for _ in range(BIN_PIXELS)]
+
+    _, _, x, y, _ = nodes[marked]
+    centre_x = min(columns - 1, int((x - left) / step)) * BIN_PIXELS + BIN_PIXELS // 2
+    centre_y = (rows - 1 - min(rows - 1, int((y - bottom) / step))) * BIN_PIXELS + BIN_PIXELS // 2
+    for offset in range(-CROSS_PIXELS, CROSS_PIXELS + 1):
+        for px, py in ((centre_x + offset, centre_y), (centre_x, centre_y + offset)):
+            if 0 <= px < columns * BIN_PIXELS and 0 <= py < rows * BIN_PIXELS:
+                pixels[py][px] = (0, 0, 0)
 
     # Colour bar from 0 to 110% of the limit, with a black tick at the limit
     width = columns * BIN_PIXELS
@@ -193,11 +298,18 @@ def draw_map(path, nodes, drops, limit):
         line = list(bar)
         line[tick] = (0, 0, 0)
         pixels.append(line)
+    pixels += caption(lines, width)
     write_png(path, pixels)
 
 
 def main():
     options = arguments()
+    if options.sram_power:
+        try:
+            return write_sram_power(options)
+        except (InputError, OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
+            print(f"FAIL sram: {error}")
+            return 1
     os.makedirs(options.out, exist_ok=True)
     failures = 0
 
@@ -221,35 +333,52 @@ def main():
         verdict(False, "supply", str(error))
         return 1
 
-    summary = [f"Static IR drop at {options.scale:g} times the workload's power, from {options.ir}",
+    sram = "each SRAM at exactly its stated power" if options.sram else "the SRAMs scaled with the rest"
+    summary = [f"Static IR drop at {options.scale:g} times the workload's power, {sram}, from {options.ir}",
                f"Supply {supply:.3f} V ({source}), limit {options.limit:g}% per rail",
                "",
-               f"{'rail':<6}{'nodes':>9}{'workload mV':>13}{'scaled mV':>11}{'scaled %':>10}  worst node"]
+               f"{'rail':<6}{'nodes':>9}{'workload mV':>13}{'workload %':>12}{'scaled mV':>11}{'scaled %':>10}"
+               f"{'margin %':>10}  worst node"]
     for rail, kind in RAILS:
         path = os.path.join(options.ir, f"{rail}.voltage.csv")
         try:
             nodes = read_voltages(path)
+            if options.sram:
+                sram_path = os.path.join(options.sram, f"{rail}.voltage.csv")
+                sram_nodes = read_voltages(sram_path)
+                if [node[:4] for node in sram_nodes] != [node[:4] for node in nodes]:
+                    raise InputError(f"{sram_path} holds other nodes than {path}")
         except (InputError, OSError, UnicodeDecodeError) as error:
             verdict(False, rail, str(error))
             summary.append(f"{rail:<6}{'-':>9}  not read: {error}")
             continue
 
-        # A static grid is linear, so every drop grows with the current.
-        drops = [options.scale * (supply - volts if kind == "power" else volts) for *_, volts in nodes]
+        # A static grid is linear, so every drop grows with the current, and
+        # the SRAMs' share beyond their stated power comes off again.
+        workload = [supply - volts if kind == "power" else volts for *_, volts in nodes]
+        drops = [options.scale * drop for drop in workload]
+        if options.sram:
+            drops = [drop - (supply - node[4] if kind == "power" else node[4]) for drop, node in zip(drops, sram_nodes)]
         shares = [100.0 * drop / supply for drop in drops]
         worst = max(range(len(nodes)), key=lambda index: drops[index])
+        worst_workload = max(workload)
         instance, terminal, x, y, _ = nodes[worst]
         picture = os.path.join(options.out, f"{rail}.png")
-        draw_map(picture, nodes, shares, options.limit)
+        draw_map(picture, nodes, shares, options.limit, worst,
+                 [f"{rail} worst {1e3 * drops[worst]:.2f} mV, {shares[worst]:.2f}% at {options.scale:g}x power",
+                  f"at the cross, ({x:.1f}, {y:.1f}) um",
+                  f"margin {options.limit - shares[worst]:.2f} points to {options.limit:g}%"])
         where = f"{instance}/{terminal} ({x:g}, {y:g})"
-        summary.append(f"{rail:<6}{len(nodes):>9}{1e3 * drops[worst] / options.scale:>13.2f}"
-                       f"{1e3 * drops[worst]:>11.2f}{shares[worst]:>10.2f}  {where}")
+        summary.append(f"{rail:<6}{len(nodes):>9}{1e3 * worst_workload:>13.2f}{100.0 * worst_workload / supply:>12.2f}"
+                       f"{1e3 * drops[worst]:>11.2f}{shares[worst]:>10.2f}{options.limit - shares[worst]:>10.2f}  {where}")
         verdict(shares[worst] <= options.limit, rail,
                 f"{1e3 * drops[worst]:.2f} mV, {shares[worst]:.2f}% of {supply:.3f} V at {options.scale:g}x "
-                f"(limit {options.limit:g}%), at {where}, {len(nodes)} nodes, map {picture}")
+                f"(limit {options.limit:g}%, margin {options.limit - shares[worst]:.2f} points), at {where}, "
+                f"{len(nodes)} nodes, map {picture}")
 
     summary += ["", f"Maps: worst scaled drop per bin on a fixed scale from 0 to {options.limit:g}%, "
-                    "magenta over the limit, grey without nodes; the black tick on the bar marks the limit."]
+                    "magenta over the limit, grey without nodes. The black cross marks the worst node and the "
+                    "black tick on the bar the limit."]
     with open(os.path.join(options.out, "summary.txt"), "w") as stream:
         stream.write("\n".join(summary) + "\n")
     return 1 if failures else 0
