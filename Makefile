@@ -147,6 +147,51 @@ four-state-bad: $(FOUR_STATE_NETLIST)
 	  grep -e "^first X" -e "^FAIL" $$work/result.log | sed "s/^/$$case: /"; \
 	done
 
+# Activity of the workload run
+# The bench is built with the counters of tb/activity_probe.sv bound into
+# the RTL and runs the workload as sign-off's power does. The target fails
+# only when the run fails or the counters print nothing.
+ACTIVITY = build/activity
+ACTIVITY_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ACTIVITY_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: activity
+activity:
+	@mkdir -p $(ACTIVITY)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module frontage_ipf_tb -Mdir $(ACTIVITY)/obj -o frontage_ipf_tb -Itb \
+	  $(FLOW_RTL) tb/macros/*.v -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(ACTIVITY_BENCH) tb/activity_probe.sv > $(ACTIVITY)/build.log 2>&1 || { tail -30 $(ACTIVITY)/build.log; exit 1; }
+	$(ACTIVITY)/obj/frontage_ipf_tb +test=workload +activity_only +period_ns=$(ACTIVITY_PERIOD) > $(ACTIVITY)/workload.log 2>&1 || true
+	@grep -q "^BENCH PASS" $(ACTIVITY)/workload.log || { echo "the workload run did not pass"; tail -5 $(ACTIVITY)/workload.log; exit 1; }
+	@grep "^ACTIVITY" $(ACTIVITY)/workload.log | cut -d' ' -f2- > $(ACTIVITY)/activity.txt
+	@test -s $(ACTIVITY)/activity.txt || { echo "the counters printed nothing"; exit 1; }
+	@grep "FIGURE\|workload:" $(ACTIVITY)/workload.log
+	@cat $(ACTIVITY)/activity.txt
+
+# Power of the workload by group, at sign-off's power corner, from the
+# sign-off run; each group must add up to sign-off's own figure.
+POWER_GROUP_CASES = $(notdir $(patsubst %/report.json,%,$(wildcard tests/cases/power_groups/*/report.json)))
+
+.PHONY: power-groups power-groups-bad
+power-groups:
+	python3 scripts/power_groups.py --signoff $(IR_SIGNOFF) --out build/power_groups.tsv
+
+# Each case holds a sign-off run's power files in small, and passes only
+# when the script fails on the group named in its expect file.
+power-groups-bad:
+	@mkdir -p build/power_groups
+	@test -n "$(POWER_GROUP_CASES)" || { echo "no bad cases in tests/cases/power_groups"; exit 1; }
+	@for case in $(POWER_GROUP_CASES); do \
+	  expected=$$(cat tests/cases/power_groups/$$case/expect); \
+	  log=build/power_groups/$$case.log; \
+	  if python3 scripts/power_groups.py --signoff tests/cases/power_groups/$$case --out build/power_groups/$$case.tsv > $$log 2>&1; then \
+	    echo "$$case: the script passed a bad input"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$expected:" $$log || { echo "$$case: failed, but not on $$expected"; tail -12 $$log; exit 1; }; \
+	  grep "^FAIL" $$log | sed "s/^/$$case: /"; \
+	done
+
 # Full sign-off
 # Every stage to GDS, the sign-off command with every group, and the own
 # checks. Each step runs even when one before it fails, and the target fails
