@@ -196,7 +196,8 @@ power-groups-bad:
 # Every stage to GDS, the sign-off command with every group, and the own
 # checks. Each step runs even when one before it fails, and the target fails
 # if any did.
-SIGNOFF_STEPS = check-final check-final-bad scan-shift scan-shift-bad four-state four-state-bad ir-maps ir-maps-bad
+SIGNOFF_STEPS = check-final check-final-bad scan-shift scan-shift-bad four-state four-state-bad ir-maps ir-maps-bad \
+  power-groups power-groups-bad handoff handoff-check handoff-check-bad
 
 .PHONY: signoff
 signoff: gds views bump-sources

@@ -2,107 +2,115 @@ Frontage-IPF power grid
 =======================
 
 The ``frontage_ipf`` block takes its supply only from bumps on a 50 um pitch
-above it. Its grid carries VDD and VSS from wide M8 and M9 straps under the
-bumps down to the M1 and M2 rails of the standard cells and the M4 supply pins
-of the ten SRAMs. The grid is built by the PDN stage (``flow/pdn.tcl``). It was
-sized once for margin and is kept as it is. Signals and clocks use M1 to M7,
-and M8 and M9 carry no signal.
+above it. Wide M8 and M9 straps under the bumps carry VDD and VSS down
+through M7, M6 and M5 to the M1 and M2 rails of the cell rows and to the M4
+supply pins of the ten SRAMs. The PDN stage (``flow/pdn.tcl``) builds the
+grid. Signals and clocks use M1 to M7, and M8 and M9 carry no signal.
 
-Layers
+Straps
 ------
 
-Straps come in VDD and VSS pairs, and the pitch runs from one pair to the
+Straps come in VSS and VDD pairs, and the pitch runs from one pair to the
 next. Offsets count from the core edge, except on M8 and M9, where they count
-from the die edge.
+from the die edge. The counts are the supply shapes of each net in the final
+database of the routed freeze design (``a68ee8f``), as ``make handoff`` lists
+them in ``build/handoff/work/views.log``.
 
-===== ========== ============ ========== ================ ============================
-Layer Width (um) Spacing (um) Pitch (um) Offset (um)      Role
-===== ========== ============ ========== ================ ============================
-M1    0.018                   0.54       0                rails along the cell rows
-M2    0.018                   0.54       0                rails along the cell rows
-M5    0.12       0.072        2.16       1.5              platform's block grid
-M6    0.288      0.096        4.32       1.504            platform's block grid
-M7    0.544      1.056        10.8       2.0              sparse straps
-M8    1.6        2.4          8.0        VSS 2.0, VDD 6.0 bump mesh, running east-west
-M9    1.6        2.4          8.0        VSS 2.0, VDD 6.0 bump mesh, running north-south
-===== ========== ============ ========== ================ ============================
+===== ========== ========== ================ ========== ========== ==============================
+Layer Width (um) Pitch (um) Offset (um)      VSS shapes VDD shapes Role
+===== ========== ========== ================ ========== ========== ==============================
+M1    0.018      0.54       0                870        869        rails along the cell rows
+M2    0.018      0.54       0                870        869        rails along the cell rows
+M5    0.12       2.16       1.5              192        192        block grid and the SRAM grids
+M6    0.288      4.32       1.504            39         39         block grid
+M7    0.544      10.8       2.0              23         23         sparse straps
+M8    1.6        8.0        VSS 2.0, VDD 6.0 22         21         bump mesh, running east-west
+M9    1.6        8.0        VSS 2.0, VDD 6.0 32         32         bump mesh, running north-south
+===== ========== ========== ================ ========== ========== ==============================
 
-============================ ===============
-Connection                   Cut pitch (um)
-============================ ===============
-M1 to M2                     default
-M2 to M5, through M3 and M4  default
-M5 to M6                     default
-M6 to M7                     0.078
-M7 to M8                     0.078
-M8 to M9                     0.114
-============================ ===============
-
-Where no cut pitch is set, the grid generator chooses it.
-
-The M1 and M2 rails feed every cell row. The M5 and M6 straps follow the
-platform's block grid, and M5 also reaches the SRAMs' M4 supply pins (see
-below). M7 is sparse. The M8 and M9 straps are wide and laid so that every
-bump lands on straps of its own net. They alternate between VSS and VDD every
-4 um, with VSS centred 2 um from the die edge. A bump sits at every (50i, 50j)
-um from the block origin, VSS where i + j is even and VDD where it is odd.
-With the nets 4 um apart, every 16 um landing pad covers a whole strap of each
-net, even a pad that the die edge cuts. For example, the VSS bump at (100, 0)
-um has its pad from x = 92 to 108 um, which holds the VSS straps at x = 98 and
-106 um. Because the offsets are counted from the die edge, the first straps
-sit in the core margin.
+M3 holds only the landing pads of the stacked vias from M2 to M5. The cuts
+from M6 to M7 and from M7 to M8 are 0.078 um apart and those from M8 to M9
+0.114 um, to keep the deck's via spacing. Over every SRAM a macro grid lays
+M5 straps (0.12 um wide, 2.16 um pitch, 0.5 um offset) within a 1.08 um halo
+and joins them down to the M4 pins and up to M6. The kit's LEF gives M8 and
+M9 no resistance, so the PDN stage sets 8.4e-3 and 8.9e-3 before it runs the
+grid check on both nets.
 
 Bump feed points
 ----------------
 
-The feed points are the power sources of the IR sign-off. A bump feeds every
-M9 strap of its net whose width lies wholly inside its 16 um landing pad, at
-points 2 um apart along the strap's centre line within the pad. A pad at the
-die edge is cut to the die. The Frontage-IPF block plan (Power grid and IR
-budget) takes the 16 um pad as a conservative assumption for a 50 um pitch.
+A bump sits at every (50i, 50j) um from the block origin, VSS where i + j is
+even and VDD where it is odd. With the nets 4 um apart, every 16 um landing
+pad covers a whole strap of each net, even a pad that the die edge cuts. For
+example, the VSS bump at (100, 0) um has its pad from x = 92 to 108 um, which
+holds the VSS straps at x = 98 and 106 um. A bump feeds each M9 strap of its
+net that lies wholly in its pad, at points 2 um apart along the strap's
+centre line. The Frontage-IPF block plan takes the 16 um pad as a
+conservative assumption for a 50 um pitch.
 
-``flow/bump_sources.tcl`` writes the points from the grid into
-``build/flow/bump_sources.toml`` (``make bump-sources``, also part of
-``make pdn``), and stops if a bump lands on no strap of its net. The copy
-committed as ``signoff/frontage_ipf.sources.toml`` is the one that sign-off
-reads, and sign-off checks that it equals the rebuilt file.
+``flow/bump_sources.tcl`` writes the points from the grid (``make
+bump-sources``) and stops if a bump lands on no strap of its net. Sign-off
+reads the committed copy, ``signoff/frontage_ipf.sources.toml``, and checks
+that it equals the rebuilt file.
 
-==================================== ============
-Figure at the present outline        Value
-==================================== ============
-Bumps over the block                 24 (6 x 4)
-Straps fed by one bump               1 or 2
-VDD feed points                      146
-VSS feed points                      142
-==================================== ============
+====================== ==========
+Figure                 Value
+====================== ==========
+Bumps over the block   24 (6 x 4)
+Straps fed by one bump 1 or 2
+VDD feed points        160
+VSS feed points        142
+====================== ==========
 
-SRAM connections
-----------------
+Static drop
+-----------
 
-The SRAM supply pins are M4 stripes across each macro. A macro grid lays M5
-straps over every SRAM (0.12 um wide, 0.072 um spacing, 2.16 um pitch, 0.5 um
-offset) within a 1.08 um halo, and connects them down to the M4 pins and up
-to the core's M6 straps. The PDN stage counts the M4 to M5 vias on each SRAM
-for each net and stops if any SRAM supply has none.
+The limit is 3% per rail at 1.25 times the workload's power. The workload is
+the testbench's sustained run, with recording and replay together. The drop
+scales with current, so at the workload's own power each rail may drop
+3% / 1.25 = 2.4%, which is 16.8 mV at the typical corner's 0.70 V. Each SRAM
+counts with its stated power at an access every cycle, 1.4 mW for each
+256 x 64, 2.6 mW for the 256 x 128 and 0.9 mW for the 256 x 32, 14.7 mW in
+all. Sign-off reads run-time SRAM views with internal and leakage power set to
+zero (``make views``) and adds each stated figure, so each SRAM draws its
+stated power plus the switching of its pins.
 
-For the power behind the drop, each macro counts with its stated power at an
-access every cycle. That is 1.4 mW for each 256 x 64, 2.6 mW for the
-256 x 128 and 0.9 mW for the 256 x 32, or 14.7 mW in all. The kit's SRAM
-Liberty charges about 3.1 mW a macro on top, so sign-off reads run-time views
-with internal and leakage power set to zero (``make views``).
+At 1.25 times we hold each SRAM at exactly its stated power. ``make ir-maps``
+scales the sign-off run's drop, solves the drop of the SRAMs' share beyond
+their stated power (4.04 mW in all) on the same grid and sources
+(``scripts/ir_sram.tcl``), and takes it off node by node. The figures come
+from the sign-off run on the routed freeze design (``runs/signoff-routed.rst``)
+and from ``make ir-maps`` on its voltage files.
 
-The kit's LEF gives M8 and M9 no resistance, which stops the grid checker.
-The PDN stage therefore sets a resistance for each of them (8.4e-3 and
-8.9e-3) before it runs the check on both nets.
+==== ================== ============== ============ =============================
+Rail Workload (61.2 mW) 1.25 times     Margin to 3% Worst node at 1.25 times (um)
+==== ================== ============== ============ =============================
+VDD  5.19 mV, 0.74%     6.40 mV, 0.91% 2.09 points  (193.9, 96.4)
+VSS  5.15 mV, 0.74%     6.22 mV, 0.89% 2.11 points  (228.7, 84.8)
+==== ================== ============== ============ =============================
 
-IR budget
----------
+The worst VDD node is the supply pin of the buffer ``place31231`` and the
+worst VSS node that of the clock buffer ``clkbuf_6_59__f_core_clk_regs``,
+both in the east half of the block. The maps ``runs/ir-map-vdd.png`` and
+``runs/ir-map-vss.png`` show the worst drop in each 1.6 um square on a scale
+from 0 to 3%, mark the worst node with a cross and give the figures above.
+With the SRAMs scaled like the rest, as the maps had them before, the drop
+reads 6.49 mV (VDD) and 6.43 mV (VSS).
 
-The limit is a static drop of 3% per rail at 1.25 times the workload's power.
-The workload is the testbench's sustained run, with recording and replay
-together and every context busy. Static drop scales with current, so at the
-workload's own power each rail may drop 3% / 1.25 = 2.4%, which is 16.8 mV at
-the typical corner's 0.70 V. The drop measured by the sign-off run is given in
-the run records: on the routed freeze design the sign-off run measured
-5.19 mV (0.74%) at the workload's 61.2 mW, and the IR maps read 0.93% (VDD)
-and 0.92% (VSS) at 1.25 times that power (run ``signoff-routed``).
+The drop is measured from the bump pads, which the analysis takes as ideal,
+so it covers the block's grid from M9 down to the cell rails. The bumps, the
+package and the die's supply add their own drop on top.
+
+Why the straps stay as sized
+----------------------------
+
+The grid was sized once for margin, and we keep it. At 1.25 times the
+workload's power the worst rail drops 0.91%, so more than two thirds of the
+3% limit is left, and the grid is not what limits the block. The M8 and M9
+straps are set by the bumps rather than by current, since every 16 um pad
+must hold a whole strap of its own net wherever the 50 um bump map falls on
+the block, and that fixes 1.6 um straps on a 4 um net pitch. M8 and M9 carry
+no signal, so narrower straps there would free nothing. The M5 and M6 straps
+take tracks from the signals, but the freeze design routed without
+violations with them, so thinning them would gain nothing that the block
+needs and would give up margin that the levels above may want.

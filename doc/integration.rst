@@ -2,128 +2,127 @@ Frontage-IPF integration notes
 ==============================
 
 Frontage-IPF (``frontage_ipf``) is the instruction-footprint replay prefetcher
-that sits beside the instruction fetch unit of each core. It is handed over as
-one flat hard block in ASAP7, built for a 909 ps ``core_clk`` (1.1 GHz) at the
-slow corner, and is placed 64 times on the server die. The port behaviour and
-the register map are given in the Frontage-IPF interface specification, and
-the reasoning behind the figures below in the Frontage-IPF block plan.
+beside the instruction fetch unit of each core. It is handed over as one flat
+hard block in ASAP7, built for a 909 ps ``core_clk`` at the slow corner, and
+is placed 64 times on the server die. The port behaviour and the register map
+are in the Frontage-IPF interface specification. The figures below are those
+of the routed freeze design (commit ``a68ee8f``, ``runs/signoff-routed.rst``),
+whose views were written and read back as described under Views.
 
-Deliverables
-------------
+Views
+-----
 
-``make handoff`` collects the views in ``build/handoff/``. Every view is
-written from the final database (``build/flow/6_final.odb``), so the target
-runs the flow through its final stage first.
+``make handoff`` writes the views into ``build/handoff/`` from the final
+database alone (``build/flow/6_final.odb``, ``.def`` and ``.spef``), so they
+can be written again from a rebuilt database without running the flow.
 
-========================== ======================================= ==========================================
-File                       Contents                                Written by
-========================== ======================================= ==========================================
-``frontage_ipf.gds``       layout                                  ``make gds``, from the final DEF
-``frontage_ipf.lef``       abstract                                ``flow/abstract.tcl``, slow-corner session
-``frontage_ipf_slow.lib``  timing model, SS, 0.63 V, 100 C         ``flow/abstract.tcl``, slow-corner session
-``frontage_ipf_fast.lib``  timing model, FF, 0.77 V, 0 C           ``flow/abstract.tcl``, fast-corner session
-``frontage_ipf.v``         netlist, without taps and fillers       final stage
-``frontage_ipf.spef``      parasitics of the routed block          final stage
-``frontage_ipf_func.sdc``  functional-mode constraints             copy of ``constraints/func.sdc``
-``frontage_ipf_shift.sdc`` scan-shift constraints                  copy of ``constraints/shift.sdc``
-``frontage_ipf_model.sdc`` functional constraints without drivers  ``flow/abstract.tcl``
-========================== ======================================= ==========================================
+=============================== ==============================================================
+File                            Contents
+=============================== ==============================================================
+``frontage_ipf.gds``            layout, streamed with the platform's layer map
+``frontage_ipf.lef``            abstract with the signal pins, the M8 and M9 straps as VDD and
+                                VSS pins, and obstructions on M1 to M7
+``frontage_ipf_slow.lib``       timing model at SS (0.63 V, 100 C), late view
+``frontage_ipf_slow_early.lib`` timing model at SS, early view
+``frontage_ipf_fast.lib``       timing model at FF (0.77 V, 0 C), late view
+``frontage_ipf_fast_early.lib`` timing model at FF, early view
+``frontage_ipf.v``              routed netlist without taps and fill
+``frontage_ipf_physical.v``     routed netlist with taps, fill and supply connections
+``frontage_ipf_slow.spef``      parasitics for SS
+``frontage_ipf_fast.spef``      parasitics for FF
+``frontage_ipf_func.sdc``       functional-mode constraints
+``frontage_ipf_shift.sdc``      scan-shift constraints
+=============================== ==============================================================
 
-The GDS is streamed from the final DEF with the ASAP7 standard-cell layouts.
 The kit's SRAMs are abstracts without layout, so the ten SRAM cells in the GDS
-are empty and their layout is not part of the delivery. The SPEF is extracted
-with the platform's extraction rules at a single RC corner.
+are empty and their layout is not part of the delivery. The kit has one set of
+RC rules, so both SPEF files are the same extraction. The SDC files read the
+procedure that picks each budget's reference register from
+``/opt/signoff/sdc.tcl``.
 
-The LEF abstract is written with its occupied layers bloated, so every layer
-that holds a shape in the block is an obstruction over the whole outline. The
-block uses M1 to M9, which means nothing at the chip level can be routed
-across it.
+``make handoff-check`` reads every view back in a tool session of its own and
+fails if any step fails or cannot run. The GDS is read in KLayout against the
+platform's layer map and the LEF's outline and pins, the LEF in OpenROAD
+against the rules below, the physical netlist against the final DEF, and the
+netlist with each SPEF and each mode's SDC in OpenSTA. ``make
+handoff-check-bad`` shows each of these checks failing on a spoiled view.
 
 Outline and pins
 ----------------
 
-The outline is derived from the synthesized area by the floorplan stage. The
-core is (standard-cell area + macro area) / 0.52 at a 1.5:1 aspect, with its
-height rounded up to an even number of 0.27 um rows. The die adds eight rows
-at the south and north edges and 1.5 times that at the west and east edges,
-so it keeps the same aspect. The block origin is the south-west corner of the
-die. The figures below follow from the present synthesis (13,872 um2 of
-standard cells and 7,373 um2 of macros). The outline is fixed from the
-synthesis at RTL freeze, and the LEF then gives the final figures.
-
 ============================ ======================
 Figure                       Value
 ============================ ======================
-Die                          254.34 x 169.56 um
-Core                         247.86 x 165.24 um
+Die                          256.77 x 171.18 um
+Core                         250.29 x 166.86 um
 Core offset, west and east   3.24 um
 Core offset, south and north 2.16 um
-Target utilization           52%
 ============================ ======================
 
-Data flows from west to east. Bus bits are spread evenly along their stretch
-of edge in bit order. The stretches below are those of the present outline,
-and the LEF gives every pin's position.
+The block origin is the south-west corner of the die. Every signal pin is
+0.024 um wide along its edge and reaches 0.084 um in from it. Bus bits are
+spread along their stretch of edge in bit order.
 
-======= ===== ============================================================= ==== =======================
-Edge    Layer Ports                                                         Pins Stretch (um)
-======= ===== ============================================================= ==== =======================
-west    M4    ``fetch_valid``, ``fetch_ready``, ``fetch_data[63:0]``        66   y = 89.24 to 164.40
-east    M4    ``prefetch0_*`` then ``prefetch1_*`` (valid, request, credit) 116  y = 5.16 to 164.40
-north   M5    ``ahb_hclk``, ``ahb_hresetn``, then the other AHB ports       115  x = 6.24 to 124.17
-south   M5    ``core_clk``                                                  1    x = 127.13
-south   M5    ``core_rst_n``, ``test_mode``, ``scan_enable``,               19   x = 42.17 to 80.35
-              ``scan_in[15:0]``
-south   M5    ``scan_out[15:0]``                                            16   x = 173.91 to 248.10
-======= ===== ============================================================= ==== =======================
+===== ===== ====================================================== ==== ====================
+Edge  Layer Ports                                                  Pins Stretch (um)
+===== ===== ====================================================== ==== ====================
+west  M4    ``fetch_valid``, ``fetch_ready``, ``fetch_data[63:0]`` 66   y = 89.24 to 166.04
+east  M4    ``prefetch0_*`` then ``prefetch1_*``                   116  y = 5.15 to 166.04
+north M5    ``ahb_hclk``, ``ahb_hresetn``, then the other AHB      115  x = 6.25 to 125.39
+            ports
+south M5    ``core_clk``                                           1    x = 128.36
+south M5    ``core_rst_n``, ``test_mode``, ``scan_enable``,        19   x = 42.16 to 81.61
+            ``scan_in[15:0]``
+south M5    ``scan_out[15:0]``                                     16   x = 175.16 to 250.52
+===== ===== ====================================================== ==== ====================
 
-The fetch pins sit above the index macro, which stands against the west edge
-from the south edge. The AHB pins take the west half of the north edge, above
-the register file and its crossings.
+``core_clk`` enters at the middle of the south edge and drives one straight
+wire to its root buffer. ``ahb_hclk`` is the first pin at the west end of the
+north edge.
 
-``core_clk`` enters at the middle of the south edge, at the foot of a 4.32 um
-corridor that is kept free of cells between the two south bank pairs. Its root
-buffer stands at the corridor's north end, just above the south bank row, so
-the pin drives one straight wire. ``ahb_hclk`` is the first pin at the west
-end of the north edge, and its root buffer stands beside it at the top of the
-core.
+Placement on the bump map
+-------------------------
 
-Each prefetch port's credit counter starts at 8, the value of
-``L2_QUEUE_DEPTH`` in the hardened block, so the L2 request queue behind each
-port must hold 8 requests. ``core_rst_n`` must also reset both of these
-queues, so that no credit is outstanding when the counters reload
-(Frontage-IPF interface specification, Prefetch ports). The slave decodes
-``ahb_haddr[5:0]`` only and ignores ``ahb_hburst`` and ``ahb_hprot``.
+Supply enters only through bumps on a 50 um pitch. Counted from the block
+origin, a bump sits at every (50i, 50j) um, VSS where i + j is even and VDD
+where it is odd, so the block origin must sit on a VSS bump of the die's
+array. Every instance is placed unrotated (R0). A mirrored or rotated block
+would put bumps over straps of the other net, and the LEF gives no symmetry.
 
-Supply
-------
+The block is 256.77 um wide and 171.18 um high, so instances in a row step by
+at least six pitches (300 um) and rows by at least four (200 um). Both steps
+are even, so every instance keeps its origin on VSS. For example, the 64
+instances fit an 8 x 8 array with origins at (x0 + 300a, y0 + 200b) um for
+a, b = 0 to 7, where (x0, y0) is any VSS bump. The array then covers
+2,356.77 x 1,571.18 um, with 43.23 um between instances in a row and 28.82 um
+between rows.
 
-Supply enters only through bumps on a 50 um pitch. Relative to the block
-origin a bump sits at every (50i, 50j) um, with VSS where i + j is even and
-VDD where it is odd, so the origin itself is a VSS bump. At the present
-outline one block lies under 24 bumps, six columns of four.
+``make handoff-check`` places the LEF on the VSS bump (100, 100) um of a test
+top and finds that each of the 24 bumps over the block lands its 16 um pad
+wholly on at least one M9 strap of its own net. Every legal origin sees the
+same bumps at the same places relative to the block, so the check holds for
+each of them.
 
-Every instance must be placed unrotated with its origin on a VSS bump of the
-die's array. The straps are laid for the unrotated block, and a mirrored or
-rotated instance would not land its bumps on straps of the right net. A step
-between instances of an even number of pitches along one axis keeps the origin
-on VSS. For example, at the present outline instances can step by 300 um
-across and 200 um up.
+Routing over the block
+----------------------
 
-M8 and M9 carry power only. Their straps are 1.6 um wide, with VSS and VDD
-alternating every 4 um. VSS is centred 2 um and VDD 6 um from the die edge,
-counted from the west edge for M9 and from the south edge for M8. Signals and
-clocks are routed on M1 to M7 only, and the signal pins are on M4 and M5. The
-grid itself is described in Frontage-IPF power grid.
+The LEF obstructs M1 to M7 over the whole outline, so the chip routes no
+signal, clock or supply across the block on those layers. M8 and M9 over the
+block hold the block's supply straps, 1.6 um wide with VSS and VDD
+alternating every 4 um (M8 running east-west, M9 north-south), and the LEF
+gives every strap as a pin of its net. The chip connects to the block only
+through its bump pads on the M9 straps. It must route no signal on M8 or M9
+over the block. The LEF leaves the 2.4 um gaps between straps open, so the
+chip's own routing blockage over the outline on M8 and M9 must enforce this.
 
 Clocks and resets
 -----------------
 
-``core_clk`` and ``ahb_hclk`` are asynchronous, so no phase relation between
-them is needed at the chip level. Only single bits cross between them, through
-two-flop synchronizers, and the configuration and status words cross as held
-data behind request and acknowledge handshakes. Every path between the two
-clocks is bounded to 909 ps without clock latency and has no hold check.
+``core_clk`` and ``ahb_hclk`` are asynchronous. Only single bits cross
+between them, through two-flop synchronizers, and the configuration and
+status words cross as held data behind request and acknowledge handshakes.
+Every path between the clocks is bounded to 909 ps without clock latency and
+has no hold check.
 
 ======== ====== ======== ================= ================ ====================
 Clock    Mode   Period   Setup uncertainty Hold uncertainty Pin
@@ -133,10 +132,24 @@ ahb_hclk func   2.0 ns   60 ps             10 ps            north edge, west end
 both     shift  10 ns    60 ps             10 ps
 ======== ====== ======== ================= ================ ====================
 
-Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V,
-0 C), with 5% on-chip variation (derates 0.95 and 1.05). The SRAM views exist
-at the typical corner only, so their cell delays are derated by 10% either way
-instead.
+The insertion delay is the mean clock arrival at the registers, each taken
+midway between its early and late arrival, from the clock edge at the input
+of the budgets' driving cell. The skew is the spread of those arrivals. The
+SRAM clock pins are not among the registers.
+
+======== ====== ========= ============ ======== ========================
+Clock    Corner Registers Insertion    Skew     Earliest to latest
+======== ====== ========= ============ ======== ========================
+core_clk SS     13,047    445.8 ps     101.9 ps 397.6 to 499.5 ps
+core_clk FF     13,047    267.0 ps     70.1 ps  232.5 to 302.5 ps
+ahb_hclk SS     516       195.3 ps     23.6 ps  187.9 to 211.6 ps
+ahb_hclk FF     516       118.3 ps     16.5 ps  113.3 to 129.8 ps
+======== ====== ========= ============ ======== ========================
+
+These come from the delivered netlist and SPEF with the functional SDC in
+OpenSTA (``make handoff-check``, files ``block_func_slow_clocks.tsv`` and
+``block_func_fast_clocks.tsv``). At TT sign-off measured 332.0 ps for
+``core_clk`` and 146.1 ps for ``ahb_hclk``.
 
 =============== ====== ======================================================
 Reset           Active Behaviour at the boundary
@@ -151,56 +164,131 @@ Reset           Active Behaviour at the boundary
 outside the block without clock latency, so that an assertion reaches the
 synchronizer within a cycle. It has no hold or removal check. A core reset
 clears the core domain only, and an AHB reset clears the AHB register file,
-which then returns the core to IDLE. Neither reset touches the other domain
-otherwise.
+which then returns the core to IDLE. ``core_rst_n`` must also reset the L2's
+request queues behind both prefetch ports, and each queue must hold 8
+requests, the credit count that each port reloads.
 
 Port budgets
 ------------
 
-Every input has a ``BUFx2_ASAP7_75t_R`` as its driving cell, and every output
-drives 4 fF. The delays below are the part of the period taken outside the
-block. Once the clock tree is built, each one counts from the clock pin of the
-register whose arrival is nearest the tree's mean (``-reference_pin``), not
-from the block's clock pin. A neighbour's budget at the chip level therefore
-sits on top of the block's clock insertion delay, which the Liberty models
-include in their arcs. The delivered SDC reads the procedure that picks this
-pin from ``/opt/signoff/sdc.tcl``.
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives
+4 fF. The delays are the part of the period taken outside the block. Each one
+counts from the block's mean register clock arrival (the table above), not
+from the clock pin, so a neighbour's budget sits on top of the block's
+insertion delay. Every minimum delay is 0.
 
-In functional mode the budgets are these. Every minimum delay is 0.
-
-================================================ ======== ========= ========== =======================
-Ports                                            Clock    Input max Output max Left inside (plan)
-================================================ ======== ========= ========== =======================
-``fetch_valid``, ``fetch_data``                  core_clk 360 ps               about 520 ps
+================================================ ======== ========= ==========
+Ports                                            Clock    Input max Output max
+================================================ ======== ========= ==========
+``fetch_valid``, ``fetch_data``                  core_clk 360 ps
 ``fetch_ready``                                  core_clk           360 ps
 ``prefetch0_credit``, ``prefetch1_credit``       core_clk 500 ps
-``prefetchN_valid``, ``prefetchN_request``       core_clk           500 ps     about 380 ps
-AHB inputs, ``ahb_hresetn`` included             ahb_hclk 1000 ps              about 0.94 ns
+``prefetchN_valid``, ``prefetchN_request``       core_clk           500 ps
+AHB inputs, ``ahb_hresetn`` included             ahb_hclk 1000 ps
 ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata`` ahb_hclk           1000 ps
 ``core_rst_n``, ``scan_enable``, ``test_mode``,  core_clk 272.7 ps
 ``scan_in[14:0]``
 ``scan_out[14:0]``                               core_clk           272.7 ps
 ``scan_in[15]``                                  ahb_hclk 600 ps
 ``scan_out[15]``                                 ahb_hclk           600 ps
-================================================ ======== ========= ========== =======================
+================================================ ======== ========= ==========
 
-The reset and test ports get 30% of their clock's period. In shift mode every
-input and output gets 2.0 ns of the 10 ns period on its own clock, with the
-scan ports of chains 0 to 14 on ``core_clk`` and those of chain 15 on
-``ahb_hclk``.
+In shift mode every input and output gets 2.0 ns of the 10 ns period on its
+own clock, with the scan ports of chains 0 to 14 on ``core_clk`` and those of
+chain 15 on ``ahb_hclk``.
+
+Timing models
+-------------
+
+The Liberty views give the block's own port timing at the budgets' boundary.
+Each arc counts from the block's pins and holds the block's 5% OCV and its
+SRAM derates. The late view gives the latest clock-to-output and is read for
+setup, the early view the earliest and is read for hold, for example
+``read_liberty -max frontage_ipf_slow.lib`` and ``read_liberty -min
+frontage_ipf_slow_early.lib``. Both carry the same setup and hold arcs.
+
+For the views to hold, the chip's timing must do three things:
+
+- Set the block instance's derates to 1.0 (``set_timing_derate`` on the
+  instance), because its arcs already carry the OCV.
+- Clock the neighbours of each port as if at the block's mean register
+  arrival (the insertion delays above). The views also carry the nominal
+  spread of the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
+  arcs for the chip's clock tree.
+- Drive and load the ports as the budgets do. The arcs are set for a
+  ``BUFx2_ASAP7_75t_R`` into each pin's capacitance and 4 fF on each output.
+  Another driver or load moves them by its own difference in delay, and the
+  views do not model the resistance of the block's wires to its pins.
+
+The ``core_rst_n`` bound has no clock latency or uncertainty in the block.
+Through the views it becomes a setup arc to ``core_clk`` for both edges, to
+which the chip's timing adds the 27 ps setup uncertainty, so the chip sees it
+27 ps tighter than the block does.
+
+Each corner is written in OpenROAD sessions of its own (``flow/abstract.tcl``,
+with the driving cells' slews from ``flow/abstract_drive.tcl``). The model
+writer sets the SDC's derates aside, counts no driving cell and keeps a single
+clock-to-output table for min and max. ``scripts/abstract_arcs.py`` therefore
+keeps the writer's pins, buses and table shapes and sets every arc to the
+block's port timing, measured in the same session with the derates, the
+BUFx2 drivers and the 4 fF loads, and without clock uncertainty. No model is
+written for shift mode.
+
+``make handoff-check`` places both views of each corner in a generated top
+(``scripts/handoff_top.py``), one instance with every port on a top port,
+driven, loaded and constrained as the budgets in
+``signoff/frontage_ipf.limits.toml`` assume. It compares the port timing
+there with the block's own netlist and SPEF, each corner in a session of its
+own. For an input the figures are the latest arrival that meets setup and the
+earliest that meets hold, for an output the latest and earliest arrival, all
+from the clock edge at the drivers' inputs. The check fails if a figure is
+missing on either side, more than 5 ps optimistic or more than 30 ps
+pessimistic.
+
+The table gives the difference, abstract in the top less the block alone,
+over the 295 timed ports and both edges (1,178 figures a corner). Positive is
+later. For setup and for the earliest output a later time is optimistic, for
+hold and for the latest output an earlier one. The last column is the model
+as ``write_timing_model`` gives it, which is what ``make handoff`` delivered
+before (case ``liberty_nominal`` of ``make handoff-check-bad``, SS only).
+
+================= ======== ======= ======= =======================
+Ports             Figure   SS (ps) FF (ps) Writer's model, SS (ps)
+================= ======== ======= ======= =======================
+fetch inputs (65) setup    0.0     0.0     +32.5 to +37.5
+fetch inputs (65) hold     0.0     0.0     -32.5 to -27.9
+``fetch_ready``   latest   0.0     0.0     -34.9 to -33.8
+``fetch_ready``   earliest 0.0     0.0     +113.9 to +133.0
+credits (2)       setup    0.0     0.0     +19.6 to +39.5
+credits (2)       hold     0.0     0.0     -43.1 to -28.8
+requests (114)    latest   0.0     0.0     -33.0 to -26.1
+requests (114)    earliest 0.0     0.0     +46.8 to +56.2
+AHB inputs (46)   setup    0.0     0.0     +8.1 to +21.7
+AHB inputs (46)   hold     0.0     0.0     -20.9 to -13.0
+AHB outputs (34)  latest   0.0     0.0     -42.6 to -15.6
+AHB outputs (34)  earliest 0.0     0.0     +28.5 to +488.8
+``core_rst_n``    setup    -27.0   -27.0   +445.7 (rise only)
+``scan_in`` (16)  setup    0.0     0.0     -8.4 to +36.5
+``scan_in`` (16)  hold     0.0     0.0     -41.5 to -21.2
+``scan_out`` (16) latest   0.0     0.0     -50.4 to -31.8
+``scan_out`` (16) earliest 0.0     0.0     +24.2 to +50.1
+================= ======== ======= ======= =======================
+
+A 0.0 is within 0.01 ps. The run was ``make handoff`` and ``make
+handoff-check`` on the final database of ``a68ee8f``. The agreement shows that
+the views carry the block's timing at the budgets' boundary and that the top
+charges the drivers as the views assume. It does not test other drivers or
+loads, and the SRAM arcs inside the block rest on the typical-only SRAM
+views, derated by 10% either way, so the port timing of a path through an
+SRAM would be an estimate. No port path passes through an SRAM (the note of
+``block-slow`` in ``make handoff-check``).
 
 Scan and test
 -------------
 
-Sixteen scan chains are stitched after placement. The chain lengths are
-written at stitching (``build/flow/scan_chains.tsv``) and are not given here.
-
-===== ========== ============= ==============
-Chain Clock      Input         Output
-===== ========== ============= ==============
-0-14  core_clk   scan_in[0:14] scan_out[0:14]
-15    ahb_hclk   scan_in[15]   scan_out[15]
-===== ========== ============= ==============
+Sixteen scan chains are stitched after placement, chains 0 to 14 on
+``core_clk`` and chain 15 on ``ahb_hclk``. The tester shifts every chain at
+100 MHz on both clocks, and no chain crosses between the clocks.
 
 =============== ============ ==================================================
 Pin             Functional   Shift
@@ -211,46 +299,14 @@ Pin             Functional   Shift
 ``core_rst_n``  in use       held at 1 by the tester
 =============== ============ ==================================================
 
-The tester shifts every chain at 100 MHz on both clocks. No chain crosses
-between the clocks.
+With ``scan_enable`` held at 1, OpenSTA passes no clock edge through a clock
+gate whose test enable is held high, so the shift SDC leaves the 9,750
+endpoints behind the gates untimed there. Sign-off times them.
 
-Timing models
--------------
+Supply
+------
 
-The two Liberty models are written from the routed block with its extracted
-parasitics, propagated clocks and the functional constraints. The driving
-cells are dropped from the constraints that the models read
-(``frontage_ipf_model.sdc``), because they would otherwise be counted into
-every arc. The chip level then applies its own drivers. No model is written
-for shift mode.
-
-Each corner is written in an OpenROAD session of its own. With both corners
-loaded, the fast model takes the slow corner's clock-to-output delay, which
-hides hold misses at the chip level. The SRAMs have only their typical view,
-which both corners read.
-
-IR drop
--------
-
-The block's grid is signed off to a static drop of 3% per rail at 1.25 times
-the power of the workload, the testbench's sustained run with recording and
-replay together and every context busy. Static drop scales with current, so
-at the workload's own power each rail may drop 2.4%.
-
-======================================== ===============================
-Figure                                   Value
-======================================== ===============================
-Limit at 1.25 times the workload's power 3% per rail
-Limit at the workload's power            2.4% per rail
-Same, at the typical corner's 0.70 V     16.8 mV
-Sources                                  16 um bump landing pads on M9
-Share for the levels above the block     not given
-======================================== ===============================
-
-The drop is measured from the bump landing pads, which the block's analysis
-takes as ideal sources, so it covers the block's grid from M9 down to the cell
-rails. In a hierarchy the drops of the levels add, so the drop in the bumps,
-the package and the die's supply comes on top of the block's. The
-Frontage-IPF block plan (Power grid and IR budget) states the 3% for the block
-alone and gives no split of a die budget between the block and the levels
-above it.
+The grid, its bump feed points and its drop are in Frontage-IPF power grid.
+The block's static drop at 1.25 times the workload's power is 0.91% on VDD
+and 0.89% on VSS of 0.70 V, measured from ideal bump pads. The drop in the
+bumps, the package and the die's own supply comes on top of it.

@@ -67,3 +67,6 @@ The records:
   that placement, and a stopped trial of earlier SRAM clocks.
 - ``signoff-routed.rst``: the sign-off command with every group on the
   routed freeze design, and our own checks on it.
+- ``handoff-routed.rst``: the hand-off views of the routed freeze design and
+  their read-back, the IR maps with each SRAM at its stated power, and the
+  workload's activity and power by group.

@@ -88,6 +88,16 @@ if {$mode == "func"} {
   puts "note: $count endpoints unconstrained in $mode mode, behind clock gates held open for test"
 }
 
+# SRAMs on port paths
+# The SRAMs have only their typical view, so a port path through one would
+# rest on it.
+if {$mode == "func"} {
+  set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"]]
+  set inward [find_timing_paths -from [all_inputs] -through $sram_pins -path_delay min_max]
+  set outward [find_timing_paths -through $sram_pins -to [all_outputs] -path_delay min_max]
+  puts "note: [expr {[llength $inward] + [llength $outward]}] port paths pass through an SRAM"
+}
+
 # Port timing
 source scripts/port_timing.tcl
 write_port_timing $work/block_${mode}_$corner.tsv

@@ -33,7 +33,8 @@ link_design frontage_ipf_top
 # Placement on the bump map
 # Bumps sit every 50 um from the top's origin, VSS where i + j is even. The
 # block goes on the VSS bump at (100, 100), and every bump over it must land
-# its 16 um pad wholly on at least one M9 strap of its own net.
+# its 16 um pad (cut to the block) across the whole width of at least one M9
+# strap of its own net.
 set bump_pitch 50.0
 set pad 16.0
 set origin {100.0 100.0}
@@ -61,7 +62,8 @@ foreach net {VDD VSS} {
   foreach mpin [[$master findMTerm $net] getMPins] {
     foreach box [$mpin getGeometry] {
       if {[[$box getTechLayer] getName] == "M9"} {
-        dict lappend straps $net [list [expr {$x0 + double([$box xMin]) / $dbu}] [expr {$x0 + double([$box xMax]) / $dbu}]]
+        dict lappend straps $net [list [expr {$x0 + double([$box xMin]) / $dbu}] [expr {$x0 + double([$box xMax]) / $dbu}] \
+          [expr {$y0 + double([$box yMin]) / $dbu}] [expr {$y0 + double([$box yMax]) / $dbu}]]
         incr count
       }
     }
@@ -74,12 +76,17 @@ set missed {}
 for {set i $i0} {$i * $bump_pitch <= $x0 + $width} {incr i} {
   for {set j $j0} {$j * $bump_pitch <= $y0 + $height} {incr j} {
     set x [expr {$i * $bump_pitch}]
+    set y [expr {$j * $bump_pitch}]
     set net [expr {($i + $j) % 2 == 0 ? "VSS" : "VDD"}]
     set left [expr {max($x - $pad / 2, $x0)}]
     set right [expr {min($x + $pad / 2, $x0 + $width)}]
+    set bottom [expr {max($y - $pad / 2, $y0)}]
+    set top [expr {min($y + $pad / 2, $y0 + $height)}]
     set landed 0
     foreach strap [dict get $straps $net] {
-      if {[lindex $strap 0] >= $left - 1e-6 && [lindex $strap 1] <= $right + 1e-6} {
+      lassign $strap strap_left strap_right strap_bottom strap_top
+      if {$strap_left >= $left - 1e-6 && $strap_right <= $right + 1e-6 &&
+          $strap_bottom <= $bottom + 1e-6 && $strap_top >= $top - 1e-6} {
         incr landed
       }
     }

@@ -60,7 +60,8 @@ the gate simulation.
 | Placed cells | about 50,000, ceiling 100,000 | 110,394 placed (changed RTL); 121,222 routed with the trees and hold buffers (open) | `runs/placement-shallow-enables.rst`, `runs/signoff-routed.rst` |
 | Outline | 1.5:1 at 52% | core 250.29 x 166.86 um, die 256.77 x 171.18 um, 51.9% at the start | `make check-final`, `runs/signoff-routed.rst` |
 | SLVT share | at most 25% | 10.2% of 121,222 standard cells, routed | `make check-final`, `a68ee8f` |
-| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | 0.74% (5.19 mV) at the workload's 61.2 mW; 0.93% VDD and 0.92% VSS at 1.25 times | `runs/signoff-routed.rst`, `make ir-maps`, `a68ee8f` |
+| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | 0.74% (5.19 mV) at the workload's 61.2 mW; 0.91% VDD and 0.89% VSS at 1.25 times with each SRAM at its stated power | `runs/signoff-routed.rst`, `runs/handoff-routed.rst`, `make ir-maps`, `a68ee8f` |
+| Hand-off views | the abstract's port timing equals the block's | within 0.01 ps at SS and FF on 1,178 figures; `core_rst_n` 27 ps pessimistic | `runs/handoff-routed.rst`, `make handoff-check`, `a68ee8f` |
 | Scan shift through every chain | every chain shifts | 16 chains of 13,551 flops on the routed netlist | `make scan-shift`, `a68ee8f` |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, four open | `runs/signoff-routed.rst`, `a68ee8f` |
 
@@ -72,7 +73,7 @@ frozen at `306fb71` with its outline, and changed since with reasons from
 the reports; the reference model and the testbench, with all 12 runs
 passing with the RTL's assertions on, mutants and coverage in the test
 command; the constraints of both modes; the flow from synthesis to GDS and
-the hand-off views (`make handoff`), with scan stitching by location, both
+the hand-off views (`make handoff`) and their read-back, with scan stitching by location, both
 clock trees, hold repair at both corners, detailed routing without
 violations and fill; a full sign-off run on the routed freeze design in
 both modes; our own checks, each seen to fail on its bad inputs, and each
@@ -109,6 +110,10 @@ Open (what the sign-off command judges as a miss is listed in
   command's bench; 23 and 108 are caught by `make bench` (the RTL's
   assertions and `tb/gate_checks.sv`), which the command does not run.
 - The detailed route needs about 42 GB and 2 h 43 min on eight threads.
+- Hand-off: the LEF has not been routed to in a chip top, and the flow's own
+  GDS (`make gds`, which sign-off reads) still carries the clock corridor's
+  placement blockages on 31/0, a layer outside the platform's map. The
+  hand-off GDS leaves them out (`runs/handoff-routed.rst`).
 
 ## Building and testing
 
@@ -129,13 +134,16 @@ the last rehearsal in a clean clone, beside other runs). Other targets:
 | `make bench` | builds the testbench with Verilator, with the RTL's assertions and the clock-gate checks of `tb/gate_checks.sv`, and runs every run |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow stages up to placement, each saving a database under `build/flow/` (placement is global placement with scan stitching, then repair and legalization) |
 | `make cts`, `global-route`, `route`, `final`, `gds` | the clock trees with hold repair at both corners, global routing on M2 to M7, detailed routing with antenna repair, fill and the final database, and the GDS (`make final-picture` draws the routed layout) |
-| `make handoff` | the hand-off views under `build/handoff/`: GDS, LEF, Liberty at the slow and fast corners (each written in a session of its own), netlist, SPEF and the SDC of each mode |
+| `make handoff` | the hand-off views under `build/handoff/` from `build/flow/6_final.*` alone: GDS, LEF, late and early Liberty at the slow and fast corners (each corner in sessions of its own), netlists with and without physical cells, SPEF of each corner and the SDC of each mode |
+| `make handoff-check`, `handoff-check-bad` | reads each view back in a session of its own and compares the abstract's port timing in a one-instance top with the block's netlist and SPEF, with bad cases in `tests/cases/handoff_check/` |
 | `make signoff` | every stage to GDS, then the full `signoff run` and every own check below; it fails if any step fails |
 | `make check-placed`, `check-placed-bad` | holds the placed design and the flow settings to the floorplan and scan targets, and shows that the check fails on each bad case in `tests/cases/placed_check/` |
 | `make check-final`, `check-final-bad` | the SLVT share (at most 25%), the starting utilization against 52% and the outline's 1.5:1 ratio on the final database, with bad cases in `tests/cases/final_check/` |
 | `make scan-shift`, `scan-shift-bad` | an Icarus simulation that shifts a pattern through every scan chain of the final netlist, with a broken and a shortened chain in `tests/cases/scan_shift/` |
 | `make four-state`, `four-state-bad` | an Icarus simulation of the synthesized netlist in which no control output may be unknown after reset, with a bad case in `tests/cases/four_state/` |
-| `make ir-maps`, `ir-maps-bad` | maps of each rail's static drop at 1.25 times the workload's power from the sign-off run's voltage files, held to 3%, with bad cases in `tests/cases/ir_maps/` |
+| `make ir-maps`, `ir-maps-bad` | maps of each rail's static drop at 1.25 times the workload's power, with each SRAM at its stated power, from the sign-off run's voltage files, held to 3%, with bad cases in `tests/cases/ir_maps/` |
+| `make activity` | the `workload` run with the counters of `tb/activity_probe.sv` bound into the RTL: records, prefetches, busy contexts and SRAM accesses per cycle |
+| `make power-groups`, `power-groups-bad` | the sign-off run's power by group (SRAMs, clock, registers, logic, leakage), each held to sign-off's own figure, with a bad case in `tests/cases/power_groups/` |
 | `make bump-sources` | writes the bump feed points from the power grid; `signoff/frontage_ipf.sources.toml` must equal the result |
 | `make views` | the run-time SRAM views with internal and leakage power set to zero |
 | `make early` | the sign-off command's constraint and tap checks on the placed database |
