@@ -131,7 +131,7 @@ Not checked
 
 The LEF was not routed to in a chip top, so the pin access under the full
 obstructions is untested. The port timing agrees at the budgets' boundary
-only; another driver or load, and the resistance of the pins' wires, are
+only. Another driver or load, and the resistance of the pins' wires, are
 outside the views. No view is written for shift mode. The flow's own GDS
 (``make gds``, read by sign-off) still carries the 31/0 blockages. The
 activity comes from the RTL, not from the routed netlist that sign-off
