@@ -95,6 +95,7 @@ HANDOFF_BLOCK_CHECK ?= $(HANDOFF_CHECK)
 HANDOFF_TOLERANCE ?= 5
 HANDOFF_PESSIMISM ?= 30
 HANDOFF_STA = sta -no_splash -threads 4 -exit
+HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 HANDOFF_CHECK_STEPS = gds lef netlist $(foreach corner,$(HANDOFF_CORNERS),block-$(corner)) shift \
   $(foreach corner,$(HANDOFF_CORNERS),top-$(corner) compare-$(corner))
 export HANDOFF_CHECK
@@ -102,7 +103,7 @@ export HANDOFF_CHECK
 .PHONY: handoff-check handoff-check-gds handoff-check-lef handoff-check-netlist handoff-check-shift
 handoff-check-gds:
 	@mkdir -p $(HANDOFF_CHECK)
-	$(PYTHON_EXE) scripts/check_gds.py --gds $(HANDOFF)/frontage_ipf.gds --lef $(HANDOFF)/frontage_ipf.lef \
+	$(HANDOFF_PYTHON) scripts/check_gds.py --gds $(HANDOFF)/frontage_ipf.gds --lef $(HANDOFF)/frontage_ipf.lef \
 	  --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --cells "$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LRS]*_220121a.gds"
 
 handoff-check-lef:

@@ -2,7 +2,7 @@
 # steps: gds
 # A shape on 31/0, the layer that KLayout gives the DEF's placement blockages
 rm "$CASE_VIEWS/frontage_ipf.gds"
-"$PYTHON_EXE" -c '
+"${PYTHON_EXE:-python3}" -c '
 import sys
 import klayout.db as db
 layout = db.Layout()
