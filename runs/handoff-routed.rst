@@ -118,7 +118,9 @@ total       61.19
 =========== ======== ======
 
 The SRAM group is the stated 14.70 mW plus 0.29 mW of pin switching. The
-pin switching rests on the typical-only SRAM views and is an estimate. The
+pin switching rests on the typical-only SRAM views and is an estimate. So
+does the part of the logic and register groups that charges the SRAMs' input
+pins, which was not separated. The
 stated figures assume an access every cycle, while the history banks are
 accessed in under half of the steady window's cycles, so the SRAM group is
 an upper bound for this workload. All 12 contexts are busy in a quarter of
