@@ -28,7 +28,15 @@ early: $(FLOW_BUILD)/3_place.odb views
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early
 
 # The test command of the README and CI
-test: bench function four-state four-state-bad place early check-placed check-placed-bad
+# The flow through placement takes most of the time, so the other steps
+# run beside it, each step's output kept together.
+TEST_STEPS = bench function four-state four-state-bad place early check-placed check-placed-bad
+
+.PHONY: test-steps
+test:
+	$(MAKE) -j4 --output-sync=target test-steps
+
+test-steps: $(TEST_STEPS)
 
 # Final database against the SLVT share, the starting utilization and the outline
 FINAL_DB ?= $(FLOW_BUILD)/6_final.odb
