@@ -7,6 +7,7 @@ CONFIG := signoff/frontage_ipf.toml
 all: place
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # Testbench on the RTL, with the RTL's assertions, the clock-gate checks of
 # tb/gate_checks.sv and the idle-port reasons of tb/idle_reasons.sv, which the
@@ -27,7 +28,15 @@ early: $(FLOW_BUILD)/3_place.odb views
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early
 
 # The test command of the README and CI
-test: bench function four-state four-state-bad place early check-placed check-placed-bad
+# The flow through placement takes most of the time, so the other steps
+# run beside it, each step's output kept together.
+TEST_STEPS = bench function four-state four-state-bad place early check-placed check-placed-bad
+
+.PHONY: test-steps
+test:
+	$(MAKE) -j4 --output-sync=target test-steps
+
+test-steps: $(TEST_STEPS)
 
 # Final database against the SLVT share, the starting utilization and the outline
 FINAL_DB ?= $(FLOW_BUILD)/6_final.odb
@@ -59,15 +68,26 @@ check-final-bad: $(FINAL_DB)
 	done
 
 # IR maps at 1.25 times the workload's power, from the sign-off run's voltage files
+# Each SRAM is held at exactly its stated power: the drop of the SRAMs' share
+# beyond it is solved on the sign-off run's grid and taken off the scaled map.
 IR_SIGNOFF ?= build/signoff/frontage_ipf
+IR_SRAM = build/ir_maps/sram
 IR_BAD_CASES = $(notdir $(patsubst %/expect,%,$(wildcard tests/cases/ir_maps/*/expect)))
 
-.PHONY: ir-maps ir-maps-bad
-ir-maps:
-	python3 scripts/ir_maps.py --ir $(IR_SIGNOFF)/ir --out build/ir_maps
+$(IR_SRAM)/sram_power.tsv: $(IR_SIGNOFF)/power/instances.tsv scripts/ir_maps.py signoff/frontage_ipf.limits.toml
+	python3 scripts/ir_maps.py --instances $< --sram-power $@
 
-# Each case holds hand-written voltage files and passes only when the script
-# fails on the rail or step named in its expect file.
+$(IR_SRAM)/%.voltage.csv: $(IR_SRAM)/sram_power.tsv scripts/ir_sram.tcl $(IR_SIGNOFF)/ir/%.voltage.csv
+	IR_SIGNOFF=$(IR_SIGNOFF) IR_NET=$* IR_OUT=$(IR_SRAM) openroad -exit -no_splash -threads 4 scripts/ir_sram.tcl \
+	  > $(IR_SRAM)/$*.log 2>&1 || { tail -20 $(IR_SRAM)/$*.log; rm -f $@; exit 1; }
+
+.PHONY: ir-maps ir-maps-bad
+ir-maps: $(IR_SRAM)/VDD.voltage.csv $(IR_SRAM)/VSS.voltage.csv
+	python3 scripts/ir_maps.py --ir $(IR_SIGNOFF)/ir --sram $(IR_SRAM) --out build/ir_maps
+
+# Each case holds hand-written voltage files, with those of the SRAMs' share
+# where it has them, and passes only when the script fails on the rail or
+# step named in its expect file.
 ir-maps-bad:
 	@rm -rf build/ir_maps/cases
 	@mkdir -p build/ir_maps/cases
@@ -76,7 +96,9 @@ ir-maps-bad:
 	  expected=$$(cat tests/cases/ir_maps/$$case/expect); \
 	  log=build/ir_maps/cases/$$case.log; \
 	  test -n "$$expected" || { echo "$$case: no expected check"; exit 1; }; \
-	  if python3 scripts/ir_maps.py --config tests/cases/ir_maps/power.toml --ir tests/cases/ir_maps/$$case/ir --out build/ir_maps/cases/$$case > $$log 2>&1; then \
+	  sram=; test -d tests/cases/ir_maps/$$case/sram && sram="--sram tests/cases/ir_maps/$$case/sram"; \
+	  if python3 scripts/ir_maps.py --config tests/cases/ir_maps/power.toml --ir tests/cases/ir_maps/$$case/ir $$sram \
+	      --out build/ir_maps/cases/$$case > $$log 2>&1; then \
 	    echo "$$case: the script passed a bad input"; exit 1; \
 	  fi; \
 	  grep -q "^FAIL $$expected:" $$log || { echo "$$case: failed, but not on $$expected"; tail -12 $$log; exit 1; }; \
@@ -134,11 +156,57 @@ four-state-bad: $(FOUR_STATE_NETLIST)
 	  grep -e "^first X" -e "^FAIL" $$work/result.log | sed "s/^/$$case: /"; \
 	done
 
+# Activity of the workload run
+# The bench is built with the counters of tb/activity_probe.sv bound into
+# the RTL and runs the workload as sign-off's power does. The target fails
+# only when the run fails or the counters print nothing.
+ACTIVITY = build/activity
+ACTIVITY_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ACTIVITY_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: activity
+activity:
+	@mkdir -p $(ACTIVITY)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module frontage_ipf_tb -Mdir $(ACTIVITY)/obj -o frontage_ipf_tb -Itb \
+	  $(FLOW_RTL) tb/macros/*.v -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(ACTIVITY_BENCH) tb/activity_probe.sv > $(ACTIVITY)/build.log 2>&1 || { tail -30 $(ACTIVITY)/build.log; exit 1; }
+	$(ACTIVITY)/obj/frontage_ipf_tb +test=workload +activity_only +period_ns=$(ACTIVITY_PERIOD) > $(ACTIVITY)/workload.log 2>&1 || true
+	@grep -q "^BENCH PASS" $(ACTIVITY)/workload.log || { echo "the workload run did not pass"; tail -5 $(ACTIVITY)/workload.log; exit 1; }
+	@grep "^ACTIVITY" $(ACTIVITY)/workload.log | cut -d' ' -f2- > $(ACTIVITY)/activity.txt
+	@test -s $(ACTIVITY)/activity.txt || { echo "the counters printed nothing"; exit 1; }
+	@grep "FIGURE\|workload:" $(ACTIVITY)/workload.log
+	@cat $(ACTIVITY)/activity.txt
+
+# Power of the workload by group, at sign-off's power corner, from the
+# sign-off run; each group must add up to sign-off's own figure.
+POWER_GROUP_CASES = $(notdir $(patsubst %/report.json,%,$(wildcard tests/cases/power_groups/*/report.json)))
+
+.PHONY: power-groups power-groups-bad
+power-groups:
+	python3 scripts/power_groups.py --signoff $(IR_SIGNOFF) --out build/power_groups.tsv
+
+# Each case holds a sign-off run's power files in small, and passes only
+# when the script fails on the group named in its expect file.
+power-groups-bad:
+	@mkdir -p build/power_groups
+	@test -n "$(POWER_GROUP_CASES)" || { echo "no bad cases in tests/cases/power_groups"; exit 1; }
+	@for case in $(POWER_GROUP_CASES); do \
+	  expected=$$(cat tests/cases/power_groups/$$case/expect); \
+	  log=build/power_groups/$$case.log; \
+	  if python3 scripts/power_groups.py --signoff tests/cases/power_groups/$$case --out build/power_groups/$$case.tsv > $$log 2>&1; then \
+	    echo "$$case: the script passed a bad input"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$expected:" $$log || { echo "$$case: failed, but not on $$expected"; tail -12 $$log; exit 1; }; \
+	  grep "^FAIL" $$log | sed "s/^/$$case: /"; \
+	done
+
 # Full sign-off
 # Every stage to GDS, the sign-off command with every group, and the own
 # checks. Each step runs even when one before it fails, and the target fails
 # if any did.
-SIGNOFF_STEPS = check-final check-final-bad scan-shift scan-shift-bad four-state four-state-bad ir-maps ir-maps-bad
+SIGNOFF_STEPS = check-final check-final-bad scan-shift scan-shift-bad four-state four-state-bad ir-maps ir-maps-bad \
+  power-groups power-groups-bad handoff handoff-check handoff-check-bad
 
 .PHONY: signoff
 signoff: gds views bump-sources
