@@ -1132,6 +1132,81 @@
         set_window(2);
       end
 
+      // A stream-break record right behind the trigger's pair ends the stream, and the footprints after it
+      // in the released rows never reach the L2. Each context in turn replays such a stream while the
+      // contexts below it are held, since a trigger takes the lowest free context. The break is the first
+      // record of the next pair, and the read port that carries it depends on the parity of the trigger's
+      // edge and the context's own number, so each context runs the case from an even and an odd edge.
+      begin
+        line_t ahead[][2][$];
+        line_t behind[][2][$];
+        set_state(STATE_RECORD);
+        held_triggers.delete();
+        for (int i = 0; i < contexts - 1; i++)
+          hold_context();
+        row_target.delete();
+        ahead = new[contexts];
+        behind = new[contexts];
+        for (int c = 0; c < contexts; c++) begin
+          for (int parity = 0; parity < 2; parity++) begin
+            align_slot(0);
+            add_record(ahead[c][parity], fresh_line(-1, ASID, 1), 1);
+            add_record(ahead[c][parity], fresh_line(-1, ASID, 2), 2);
+            record_program(ahead[c][parity], ASID, 1, 2);
+            record_break(0, 4);
+            add_stream(behind[c][parity], 3, 2);
+            record_program(behind[c][parity], ASID, 1, 2);
+            record_break(0, 4);
+            expect_indexed(ahead[c][parity][0], ASID, "early-break stream");
+          end
+        end
+
+        set_state(STATE_REPLAY);
+        for (int c = 0; c < contexts; c++) begin
+          if (c > 0) begin
+            set_window(1);
+            put(KIND_MISS, held_triggers[c - 1], ASID, 0, 12);
+            set_window(2);
+          end
+          if (model.active_contexts() != c)
+            fail($sformatf("bench: %0d held contexts in the model, expected %0d", model.active_contexts(), c));
+          for (int parity = 0; parity < 2; parity++) begin
+            line_sends.delete();
+            sends_watch = 1;
+
+            // The edge count is read a quarter period after the edge, once the driver has counted it.
+            do begin
+              @(posedge core_clk);
+              #(core_period_ns * 0.25);
+            end while ((edges_since_release() + 1) % 2 != parity);
+            put(KIND_MISS, ahead[c][parity][0], ASID, 0, 40);
+            if ((last_take_edge - release_edge) % 2 != longint'(parity))
+              fail($sformatf("bench: early-break trigger taken at edge %0d, expected parity %0d",
+                             last_take_edge - release_edge, parity));
+            wait_quiet();
+            sends_watch = 0;
+
+            // Every line ahead of the break once, none behind it
+            for (int i = 1; i < ahead[c][parity].size(); i++) begin
+              line_t line;
+              line = ahead[c][parity][i];
+              if (!line_sends.exists(line) || line_sends[line] != 1)
+                fail($sformatf("early break in context %0d, parity %0d: line %h ahead of the break sent %0d times",
+                               c, parity, line, line_sends.exists(line) ? line_sends[line] : 0));
+            end
+            foreach (behind[c][parity][i])
+              if (line_sends.exists(behind[c][parity][i]))
+                fail($sformatf("early break in context %0d, parity %0d: line %h behind the break reached the L2",
+                               c, parity, behind[c][parity][i]));
+            record_break(0, 8);
+          end
+        end
+
+        // Held contexts freed
+        set_state(STATE_RECORD);
+        set_state(STATE_REPLAY);
+      end
+
       // BREAK with every number of open regions
       for (int open = 0; open <= OPEN_REGIONS; open++) begin
         for (int i = 0; i < open; i++)
