@@ -564,7 +564,9 @@ bounds     a bound written one word at a time, lines on and beside the edges,
            bounds lowered in mid-replay
 ahb_map    every register, reset values, responses and unused bits
 streams    the context count, covered hits, BREAK and stream-break records,
-           repeated lines and two contexts on one program
+           repeated lines, two contexts on one program, and in every context
+           a stream-break record behind the trigger's pair with footprints
+           after it, from a trigger at an even and at an odd edge
 index      the sweep, the way choice, back-to-back inserts, skipped lookups
 contexts   every context paced at once, and every context waiting at the
            write pointer beside a row of full footprints
@@ -577,6 +579,14 @@ next one in the following cycle, and only exact edges show a context that
 skips a cycle. Its edges are those of the RTL when the case was written, so a
 change to the replay pipeline or the selection's priority moves them, and the
 failure message gives the edges seen.
+
+The streams run's early-break case relies on two things that the interface
+leaves free. A trigger takes the lowest free context, and the read port that
+carries the first record of a pair follows the context's number and the
+parity of the edge. Ports 0 and 2 carry first records, and a context must
+act only on the stream-break flag of its own port. If either rule changes,
+the case still passes but may no longer put a break on port 0 in every
+context.
 
 ``make bench`` (``tb/run.sh``) builds the bench with the RTL's assertions and
 binds two files into the RTL that the sign-off command leaves out. The first
