@@ -85,7 +85,7 @@ ir-maps-bad:
 # Gate-level simulations: scan shift through every chain, and four-state reset
 SIM_BUILD = build/sims
 SCAN_NETLIST ?= $(FLOW_BUILD)/6_final.v
-SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.tsv
+SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains_tree.tsv
 SCAN_CASES = $(basename $(notdir $(wildcard tests/cases/scan_shift/*.py)))
 FOUR_STATE_NETLIST ?= $(FLOW_NETLIST)
 FOUR_STATE_CASES = $(basename $(notdir $(wildcard tests/cases/four_state/*.py)))

@@ -527,3 +527,41 @@ Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
 with 5% on-chip variation and a 10% derate on the SRAMs, whose Liberty is typical
 only. Sixteen scan chains are stitched after placement: chains 0 to 14 on
 ``core_clk`` and chain 15 on ``ahb_hclk``.
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` enters at the middle of the south edge and runs up the corridor
+between the south bank pairs to a root buffer at its north end. From there
+the tree builder makes an H-tree for the ungated registers (about 3,450
+sinks, six to seven levels) and a three-level tree to the 80 clock gates:
+one for each of the 12 contexts, each of the 64 filter entries and each of
+the 4 recorder regions. Each gate drives a tree of its own, four levels for
+a context's 533 registers and one or two for a filter entry's 46.
+``ahb_hclk`` gets a root buffer in the north-west corner and a two-level
+tree, with the register file behind its own gate.
+
+The gated branches carry a gate and their own levels, so they must be
+balanced against the free registers. The builder does this by its own
+estimate and left the free registers about 60 ps after the contexts, so the
+tree stage measures the arrival at SS and corrects it in steps of one
+delay buffer (about 25 ps). First the free trunk gains or loses buffers
+until its registers' mean lies within half a step of the gated registers'
+mean, then each gate gains buffers at its clock input, or loses the
+builder's, until its registers' mean lies within half a step of the free
+registers'. The mean arrival of every group is then the same within a step,
+and the spread inside a group is what remains: about 80 ps in a context,
+whose registers cover about 120 x 80 um.
+
+Each SRAM's clock pin is taken off before the build and hung afterwards on
+a BUFx8 beside it, fed from the free tree's net nearest to it whose arrival
+plus the buffer's (about 45 ps) lands on the registers' mean. So the banks
+are clocked with the registers that launch their addresses and write data
+(the scheduler's grants, the index pointer, the recorder's write register)
+and with the contexts that capture their reads. The history read stage
+(see above) and the address stage each then have the whole period less
+uncertainty and variation.
+
+Insertion is about 450 ps at SS. The port registers must lie within 5% of
+the period (45 ps) of the mean arrival at every corner, which is why each
+scan chain begins and ends on an ungated register.

@@ -347,6 +347,8 @@ connect_supplies
 detailed_placement
 optimize_mirroring
 
+source flow/scan_restitch.tcl
+
 # The tree changed since the constraints were read for the port budgets.
 estimate_parasitics -placement
 read_constraints $sdc_file
@@ -363,10 +365,11 @@ puts "Electrical repair: [expr {[clock seconds] - $start}] s"
 hold_test_pins
 
 # Setup repair
-# Bounded in passes and without the last-gasp phase, after which an
-# open-ended repair at this size printed nothing for 15 minutes.
+# Bounded to the worst endpoint of each of 20 passes and without the
+# last-gasp phase. With a tenth of the failing endpoints in each pass and
+# three corners loaded, the repair ran for over 50 minutes without ending.
 set start [clock seconds]
-repair_timing -setup -repair_tns 10 -max_passes 20 -skip_last_gasp
+repair_timing -setup -repair_tns 0 -max_passes 20 -skip_last_gasp
 puts "Setup repair: [expr {[clock seconds] - $start}] s"
 
 # Hold misses by kind of endpoint, before the repair: scan inputs, SRAM
@@ -427,7 +430,8 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_co
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 
 set summary [open $reports/cts.rpt w]
-foreach line [concat [list "Stray registers moved to a leaf: $strays" $balance_line "Hold misses before repair: $hold_kinds"] \
+foreach line [concat [list "Stray registers moved to a leaf: $strays" $balance_line $restitch_line \
+    "Hold misses before repair: $hold_kinds"] \
     [summary_lines] [clock_group_lines]] {
   puts $line
   puts $summary $line

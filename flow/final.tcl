@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/corners.tcl
 
 read_corner_libraries
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 read_constraints $sdc_file
 
 set block [ord::get_db_block]

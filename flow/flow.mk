@@ -63,10 +63,11 @@ $(eval $(call flow_stage,2_scan.odb,scan_swap,$(FLOW_BUILD)/2_floorplan.odb $(FL
 $(eval $(call flow_stage,2_pdn.odb,pdn,$(FLOW_BUILD)/2_scan.odb $(FLOW_SDC)))
 $(eval $(call flow_stage,3_gpl.odb,global_place,$(FLOW_BUILD)/2_pdn.odb flow/scan_stitch.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,3_place.odb,place,$(FLOW_BUILD)/3_gpl.odb $(FLOW_SDC)))
-$(eval $(call flow_stage,4_cts.odb,cts,$(FLOW_BUILD)/3_place.odb flow/corners.tcl flow/clock_groups.tcl $(FLOW_SDC)))
+$(eval $(call flow_stage,4_cts.odb,cts,$(FLOW_BUILD)/3_place.odb flow/corners.tcl flow/clock_groups.tcl flow/scan_restitch.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,5_grt.odb,global_route,$(FLOW_BUILD)/4_cts.odb flow/corners.tcl flow/clock_groups.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,5_route.odb,detail_route,$(FLOW_BUILD)/5_grt.odb flow/corners.tcl $(FLOW_SDC)))
-$(eval $(call flow_stage,6_final.odb,final,$(FLOW_BUILD)/5_route.odb flow/corners.tcl $(FLOW_SDC)))
+$(eval $(call flow_stage,5_eco.odb,eco,$(FLOW_BUILD)/5_route.odb flow/corners.tcl $(FLOW_SDC)))
+$(eval $(call flow_stage,6_final.odb,final,$(FLOW_BUILD)/5_eco.odb flow/corners.tcl $(FLOW_SDC)))
 
 # GDS
 # The platform's KLayout technology carries the layer map, and its LEF
@@ -113,7 +114,7 @@ handoff: $(HANDOFF)/frontage_ipf_slow.lib $(HANDOFF)/frontage_ipf_fast.lib $(FLO
 	cp constraints/shift.sdc $(HANDOFF)/frontage_ipf_shift.sdc
 	ls -l $(HANDOFF)
 
-.PHONY: synth floorplan scan pdn bump-sources place cts global-route route final gds final-picture
+.PHONY: synth floorplan scan pdn bump-sources place cts global-route route eco final gds final-picture
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 scan: $(FLOW_BUILD)/2_scan.odb
@@ -123,6 +124,7 @@ place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/3_place.png
 cts: $(FLOW_BUILD)/4_cts.odb
 global-route: $(FLOW_BUILD)/5_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 final-picture: $(FLOW_BUILD)/6_final.png

@@ -33,7 +33,7 @@ def stop(message):
 def options():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", nargs="?", default=os.environ.get("SCAN_NETLIST", "build/flow/6_final.v"))
-    parser.add_argument("--chains", default=os.environ.get("SCAN_CHAINS", "build/flow/scan_chains.tsv"))
+    parser.add_argument("--chains", default=os.environ.get("SCAN_CHAINS", "build/flow/scan_chains_tree.tsv"))
     parser.add_argument("--work", default=os.environ.get("SCAN_WORK", "build/sims/scan_shift"))
     parser.add_argument("--margin", type=int, default=128)
     parser.add_argument("--seed", type=int, default=1)

@@ -1,0 +1,156 @@
+# Timing and slew ECO on the routed database of frontage_ipf
+
+source flow/common.tcl
+source flow/corners.tcl
+
+read_corner_libraries
+read_db $build/5_route.odb
+read_constraints $sdc_file
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
+set_dont_use {SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL}
+
+# Timing on the extracted routes, each corner reading the parasitics back
+proc extracted_timing {file} {
+  global platform sdc_file
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $file
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $file
+  }
+  set ::clock_tree_built 1
+  read_constraints $sdc_file
+}
+
+extracted_timing $build/5_eco_before.spef
+set before [summary_lines]
+
+# Nets and their pins before the repairs
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc instance_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+set pins_before [net_pins]
+set places_before [instance_places]
+
+# Repairs
+# The electrical repair with the test pins free, so that the scan enable's
+# tree counts; then a bounded setup repair and the hold repair at every
+# corner, each with a small margin for the new wires.
+global_route -start_incremental
+
+free_test_pins
+repair_design -slew_margin 10 -cap_margin 10
+hold_test_pins
+set start [clock seconds]
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_last_gasp
+puts "Setup repair: [expr {[clock seconds] - $start}] s"
+free_test_pins
+repair_timing -hold -hold_margin 5
+hold_test_pins
+
+# Legalization moves only new and resized cells: the rest are locked.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "PLACED" && [dict exists $places_before [$inst getName]]
+      && [lindex [dict get $places_before [$inst getName]] 0] == [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed, or whose cells moved or were
+# resized, are taken out for the router.
+set places_after [instance_places]
+set pins_after [net_pins]
+set touched {}
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] != $place} {
+    dict set touched $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] != [dict get $pins_after $name]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $touched [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "Nets rerouted: $rerouted"
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set start [clock seconds]
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+puts "Detailed routing: [expr {[clock seconds] - $start}] s"
+
+set violations 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set channel [open $reports/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+
+connect_supplies
+check_supplies
+check_macros
+check_constraints eco
+
+extracted_timing $build/5_eco_after.spef
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+set summary [open $reports/eco.rpt w]
+foreach {heading lines} [list "Before the ECO" $before "After the ECO" [concat [summary_lines] \
+    [list "Nets rerouted: $rerouted" "Routing violations: $violations"]]] {
+  foreach channel [list stdout $summary] {
+    puts $channel $heading
+    foreach line $lines {
+      puts $channel "  $line"
+    }
+  }
+}
+close $summary
+
+write_db $build/5_eco.odb
