@@ -150,3 +150,10 @@ check-placed-bad: $(FLOW_BUILD)/3_place.odb
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# Clock arrival by group at SS on a database of the tree stage or later
+CLOCK_DB ?= $(FLOW_BUILD)/4_cts.odb
+
+.PHONY: clock-report
+clock-report:
+	CLOCK_DB=$(CLOCK_DB) $(FLOW_OPENROAD) flow/clock_report.tcl

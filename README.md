@@ -8,7 +8,7 @@ recorded stream, replays that stream to the L2 as prefetches, paced by the
 demand that the core has consumed. It is one flat block, `frontage_ipf`, in
 ASAP7 at 1.1 GHz, built once and stamped 64 times on the server die.
 
-![Routed layout of the freeze design: SRAMs in blue, wires of M4 to M7 over the cells](runs/detail-route-reserve.png)
+![Routed freeze design by unit: the ten SRAMs, each unit's cells in its own colour, and the M8 and M9 supply straps](runs/floorplan-freeze.png)
 
 The specification is `doc/plan.rst` (function, microarchitecture, sizes,
 floorplan, grid and clocking) with `doc/interface.rst` (ports, registers and
@@ -33,9 +33,16 @@ Changes since the freeze, each with its report:
   the gates missed setup by up to 195 ps and the history read by 170 ps
   (`runs/clock-tree-filter-split.rst`). The new synthesis (110,868 cells,
   14,234.5 um2) still needs 618 rows, so the outline stands.
+- `8a4cf02`: the history read stage. A footprint record's type gives its
+  line count, the first-record check runs beside the banks, and the
+  filter's mask of replaced entries comes from a register (DR-27 to
+  DR-30, reviewed before the RTL). Reason: after global route the read
+  into the contexts missed by 190 ps, with 933 ps of data path alone
+  (`runs/clock-tree-shallow-enables.rst`). The synthesis (110,420 cells)
+  keeps the outline.
 
 The routed and signed-off design below is the freeze RTL; the changed RTL
-has been taken through global routing only.
+has been taken through global routing only (`runs/clock-tree-read-stage.rst`).
 
 ## Targets and results
 
@@ -52,8 +59,8 @@ the gate simulation.
 | Records per 1,000 cycles | at least 1,000 | 1,000 | testbench `workload`, RTL of `5f894c0` and `306fb71` |
 | Prefetches per 1,000 cycles | at least 2,000 | 2,000 on the default seed; 1,998 in the gate simulation from one random start, on the synthesized and the routed netlists (open, DR-24) | testbench `workload`; `runs/signoff-routed.rst`, `a68ee8f` |
 | Trigger-to-prefetch latency | at most 8 cycles | 8 | testbench `latency`, `5f894c0` |
-| Core clock at SS with 5% OCV, placed | 909 ps, within 45 ps at placement | WNS -16.2 ps, TNS -0.05 ns, ideal clocks | `runs/placement-shallow-enables.rst`, `b077c99` |
-| Core clock at SS, changed RTL after the tree and global route | no negative slack | -132.4 ps after the tree, -190.1 ps after global route (open) | `runs/clock-tree-shallow-enables.rst`, `b077c99` |
+| Core clock at SS with 5% OCV, placed, current RTL | 909 ps, within 45 ps at placement | WNS +2.3 ps, no failing endpoint, ideal clocks | `runs/clock-tree-read-stage.rst`, `8a4cf02` |
+| Core clock at SS, current RTL after the tree and global route | no negative slack | -39.5 ps after the tree, -118.6 ps after global route, in the line selection (open) | `runs/clock-tree-read-stage.rst`, `8a4cf02`, `45c1d94` |
 | Setup at SS, routed, both modes | no negative slack | -187.0 ps in func, 3,647 of 27,941 endpoints; shift +519.8 ps (open) | `runs/signoff-routed.rst`, freeze design, `a68ee8f` |
 | Hold, routed, every corner | no negative slack | -6.4 ps at SS, -0.1 ps at FF, one and two endpoints (open) | `runs/signoff-routed.rst`, `a68ee8f` |
 | Detailed routing | no violations | 0 router violations, 0 DRC violations | `runs/detail-route-reserve.rst`, `runs/signoff-routed.rst`, `a68ee8f` |
@@ -68,13 +75,13 @@ the gate simulation.
 ## Status
 
 Closed: the specification, the interface specification, the review table
-(DR-1 to DR-26), the integration notes and the grid note; the full RTL,
+(DR-1 to DR-30), the integration notes and the grid note; the full RTL,
 frozen at `306fb71` with its outline, and changed since with reasons from
 the reports; the reference model and the testbench, with all 12 runs
 passing with the RTL's assertions on, mutants and coverage in the test
 command; the constraints of both modes; the flow from synthesis to GDS and
 the hand-off views (`make handoff`) and their read-back, with scan stitching by location, both
-clock trees, hold repair at both corners, detailed routing without
+clock trees with measured balancing, hold repair at three corners, detailed routing without
 violations and fill; a full sign-off run on the routed freeze design in
 both modes; our own checks, each seen to fail on its bad inputs, and each
 run on the routed design.
@@ -82,21 +89,26 @@ run on the routed design.
 Open (what the sign-off command judges as a miss is listed in
 `signoff/pending`):
 
-- Setup timing after the tree. On the routed freeze design setup misses by
-  187.0 ps at SS on the filter's compare path, and 3,647 endpoints miss.
-  The changed RTL removed the clock-gate misses, but after the trees the
-  history read into the contexts binds (-190.1 ps at global route), mostly
-  through skew: the SRAMs are clocked at about 550 ps and the contexts'
-  registers at about 440 ps. Clocking the history banks earlier alone
-  improved the worst slack but lost 44 ns of total slack, and a setup
-  repair after the tree stalled (two trials, `runs/clock-tree-shallow-enables.rst`).
-  Next: balancing the gated branches against the free ones, and a setup
-  repair after the tree that ends in bounded time.
-- The changed RTL is not routed yet, so the sign-off run is on the freeze
-  design.
+- Setup timing. On the routed freeze design setup misses by 187.0 ps at SS
+  on the filter's compare path, and 3,647 endpoints miss. The current RTL
+  moved the history read off the critical paths and the filter compare to
+  two endpoints, and the tree stage now balances the gated branches against
+  the free registers (all `core_clk` registers within 79 ps, the SRAMs at
+  the registers' mean). After global route it misses by 118.6 ps (TNS
+  -54.8 ns) in the line selection: the find-first-three over the 12
+  contexts and the takes that update every context's buffer in the same
+  cycle (`runs/clock-tree-read-stage.rst`). That class is the next RTL and
+  placement work, before detailed routing.
+- The current RTL is not routed yet, so the sign-off run is on the freeze
+  design. The ECO stage (`make eco`) has not run on it.
 - Hold (-6.4 ps at SS on one scan input), one port register's clock skew
   (53.8 ps against 45.5 ps), 76 pins over the slew limit at SS and four
   scan ports that meet logic unbuffered, all on the routed freeze design.
+  The flow now ends every scan chain on an ungated register, buffers every
+  scan port, repairs slew with a 20% margin and hold at SS, TT and FF; on
+  the current RTL the port registers lie within 21 ps of their mean after
+  the tree. None of this has been judged by the sign-off command on a
+  routed design yet.
 - The prefetch rate has no margin (DR-24). The `workload` run reaches 2,000
   prefetches per 1,000 cycles on its default seed, but 1,995 to 1,999 on
   seven of seeds 1 to 10 (1,997.7 on average). The gate simulation's 1,998
@@ -108,7 +120,7 @@ Open (what the sign-off command judges as a miss is listed in
   record write's bank and to lookups.
 - Two mutants survive the sign-off command's bench because no port can show
   them (`doc/plan.rst`, Testbench): an ASID bit inverted at ingress (4 in
-  the current draw) and a context's clock-gate enable stuck at 1 (108),
+  the current draw) and a context's clock-gate enable stuck at 1 (109),
   which `make bench` catches with `tb/gate_checks.sv`.
 - The detailed route needs about 42 GB and 2 h 43 min on eight threads.
 - Hand-off: the LEF has not been routed to in a chip top, and the flow's own
@@ -134,7 +146,8 @@ the last rehearsal in a clean clone, beside other runs). Other targets:
 |---|---|
 | `make bench` | builds the testbench with Verilator, with the RTL's assertions, the clock-gate checks of `tb/gate_checks.sv` and the count of idle L2 port cycles by reason of `tb/idle_reasons.sv`, and runs every run; `PLUSARGS=+seed=N` draws another stimulus and `POWERUP_SEED=N` starts the unreset flops and the SRAM models from random values |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow stages up to placement, each saving a database under `build/flow/` (placement is global placement with scan stitching, then repair and legalization) |
-| `make cts`, `global-route`, `route`, `final`, `gds` | the clock trees with hold repair at both corners, global routing on M2 to M7, detailed routing with antenna repair, fill and the final database, and the GDS (`make final-picture` draws the routed layout) |
+| `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the clock trees, balanced by measured arrival, with the chains regrouped by clock leaf, a bounded setup repair and hold repair at SS, TT and FF; global routing on M2 to M7; detailed routing with antenna repair; the ECO on the routed database (slew, setup and hold, then the touched nets routed again); fill and the final database; and the GDS (`make final-picture` draws the unit map, `make final-wires-picture` the routed wires) |
+| `make clock-report` | the clock arrival at SS by group (SRAMs, each kind of gated branch, free and port registers) on `CLOCK_DB` (default the tree stage's database), as the tree and global-route stages report it |
 | `make handoff` | the hand-off views under `build/handoff/` from `build/flow/6_final.*` alone: GDS, LEF, late and early Liberty at the slow and fast corners (each corner in sessions of its own), netlists with and without physical cells, SPEF of each corner and the SDC of each mode |
 | `make handoff-check`, `handoff-check-bad` | reads each view back in a session of its own and compares the abstract's port timing in a one-instance top with the block's netlist and SPEF, with bad cases in `tests/cases/handoff_check/` |
 | `make signoff` | every stage to GDS, then the full `signoff run` and every own check below; it fails if any step fails |
