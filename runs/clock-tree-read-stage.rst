@@ -30,11 +30,12 @@ After the tree: hold WNS (SS, TT, FF)        -2.0 ps (FF)       +15.6, +13.4, +8
 Hold misses before repair (scan, SRAM, data) \-                 1,748, 308, 62     655, 309, 62
 Hold buffers after the tree                  \-                 5,528              2,658
 Hold repair after the tree                   \-                 2,932 s            900 s
-Global route overflow                        0                  0                  RUN2_OVERFLOW
-After global route: slow setup WNS           -190.1 ps          -118.6 ps          RUN2_WNS
-After global route: slow setup TNS           -164.2 ns          -54.83 ns          RUN2_TNS
-After global route: hold WNS (SS, TT, FF)    +2.0 ps            +13.0, +10.0, +1.7 RUN2_HOLD
-Standard cells after global route            120,479            119,357            RUN2_CELLS
+Global route overflow                        0                  0                  0
+After global route: slow setup WNS           -190.1 ps          -118.6 ps          -132.3 ps
+After global route: slow setup TNS           -164.2 ns          -54.83 ns          -53.05 ns
+After global route: hold WNS (SS, TT, FF)    +2.0 ps            +13.0, +10.0, +1.7 +19.6, +10.6, +5.0
+Standard cells after global route            120,479            119,357            116,215
+Hold buffers after global route              6,546              5,973              2,864
 ============================================ ================== ================== ==================
 
 Clock arrival at SS after the tree, from ``flow/clock_groups.tcl`` (the
@@ -88,6 +89,21 @@ scan links' hold misses from 1,748 to 655; the hold buffers after the tree
 fell from 5,528 to 2,658 and the hold repair from 2,932 s to 900 s. The
 SRAM inputs (309 misses before repair) remain the second cause: each
 fakeram input needs about 50 ps of hold at every corner.
+
+With the chains regrouped, the worst path after global route is instead
+the first-record check: bank 7 into a context's ``check_failed``
+(-132.3 ps). Bank 7 is clocked at 496 ps, the latest of the SRAMs (456 to
+496 ps at global route, against a register mean of 468 ps), the context at
+405 ps, and after the SRAM's 240 ps the path spends 105 ps on the wire from
+bank 7 to the bank multiplexer, 90 ps in an OR4 driving 17 fF at a 149 ps
+slew, and 350 ps in the compare, its broadcast and the context's gate. The
+SRAM feed is chosen by the arrival of the feeding net plus an assumed
+45 ps for the SRAM's own buffer and wire; at global route that buffer
+takes more, and the nets within reach of bank 7 arrive late. The next tree
+run measures each SRAM's arrival after hanging it and moves a late one to
+an earlier net. The totals of the two runs are close (-54.8 and
+-53.1 ns), and the regrouped chains save 3,142 cells, so the regrouping
+stays.
 
 Not run: detailed routing of either tree, since setup at global route
 misses by over 100 ps; the ECO stage on this design.

@@ -5,7 +5,7 @@ Each row is one flow run that decided something. Slack is setup at the slow
 corner (SS, 0.63 V, 100 C) with the functional constraints, 5% OCV and 27 ps
 uncertainty. Before the clock tree the clocks are ideal, so hold is not
 judged, and before global routing there is no overflow or DRC figure (shown
-as a dash). Hold is the worst hold slack in ps at either corner. Area is the
+as a dash). Hold is the worst hold slack in ps at any corner. Area is the
 standard-cell area without taps and fill. Each run's
 record names the commit it was made from.
 
@@ -32,6 +32,11 @@ Run                                Contexts  Stage        WNS (ps)  TNS (ns)   H
 ``placement-shallow-enables``      12        placement    -16.2     -0.05      \-   \-       \-     110,394    15,453
 ``clock-tree-shallow-enables``     12        clock tree   -132.4    -104.86    -2.0 \-       \-     120,036    16,466
 ``global-route-shallow-enables``   12        global route -190.1    -164.17    2.0  0        \-     120,479    16,500
+``placement-read-stage``           12        placement    2.3       0.00       \-   \-       \-     109,554    15,417
+``clock-tree-read-stage``          12        clock tree   -39.5     -8.28      8.4  \-       \-     118,789    16,419
+``global-route-read-stage``        12        global route -118.6    -54.83     1.7  0        \-     119,357    16,481
+``clock-tree-chains-by-leaf``      12        clock tree   -35.4     -9.00      9.3  \-       \-     115,910    16,208
+``global-route-chains-by-leaf``    12        global route -132.3    -53.05     5.0  0        \-     116,215    16,246
 ================================== ========= ============ ========= ========== ==== ======== ====== ========== ============
 
 The records:
@@ -67,6 +72,9 @@ The records:
   (shallow clock-gate enables, balanced line counts) and their placement.
 - ``clock-tree-shallow-enables.rst``: the clock trees and global route of
   that placement, and a stopped trial of earlier SRAM clocks.
+- ``clock-tree-read-stage.rst``: placement, trees and global route of the
+  new history read stage, with measured clock balancing, the bounded setup
+  repair and the scan chains regrouped by clock leaf.
 - ``signoff-routed.rst``: the sign-off command with every group on the
   routed freeze design, and our own checks on it.
 - ``handoff-routed.rst``: the hand-off views of the routed freeze design and
