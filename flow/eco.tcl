@@ -61,15 +61,15 @@ set places_before [instance_places]
 
 # Repairs
 # The electrical repair with the test pins free, so that the scan enable's
-# tree counts; then a bounded setup repair and the hold repair at every
-# corner, each with a small margin for the new wires.
+# tree counts; then a setup repair bounded as in the tree stage, and the
+# hold repair at every corner, each with a small margin for the new wires.
 global_route -start_incremental
 
 free_test_pins
 repair_design -slew_margin 10 -cap_margin 10
 hold_test_pins
 set start [clock seconds]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_last_gasp
+repair_timing -setup -setup_margin 5 -repair_tns 0 -max_passes 20 -skip_last_gasp
 puts "Setup repair: [expr {[clock seconds] - $start}] s"
 free_test_pins
 repair_timing -hold -hold_margin 5
