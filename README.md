@@ -139,8 +139,10 @@ It runs the testbench with the RTL's assertions and the clock-gate checks
 coverage checks on the RTL, the four-state reset simulation of the synthesized netlist
 with its bad input, the flow from synthesis through placement, the sign-off
 command's early checks on the placed database, and the placement check with
-its bad inputs. It takes about 50 minutes on eight threads (52 minutes in
-the last rehearsal in a clean clone, beside other runs). Other targets:
+its bad inputs. The steps run four at a time, so the flow through
+placement bounds the time: 35 minutes in the last rehearsal in a clean
+clone with an empty HOME (commit `a6dfe41`, beside other runs), of which
+synthesis took 9 minutes and global placement 18. Other targets:
 
 | Target | What it does |
 |---|---|
