@@ -159,3 +159,28 @@ proc connect_supplies {} {
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
   global_connect
 }
+
+# Scan links
+# A buffer left without loads once an SI pin moves to another net is removed,
+# with the nets it drove, back to the first net that still has a load.
+proc release_scan_link {net} {
+  while {$net != "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set buffer [$driver getInst]
+    set upstream [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}

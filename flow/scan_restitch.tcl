@@ -65,29 +65,6 @@ proc group_centre {flops} {
   return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
 }
 
-# A buffer left without loads once an SI pin moves is removed, with the nets
-# it drove.
-proc release_link {net} {
-  while {$net != "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        return
-      }
-    }
-    if {[llength [$net getBTerms]] > 0} {
-      return
-    }
-    set driver [$net getFirstOutput]
-    if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return
-    }
-    set buffer [$driver getInst]
-    set upstream [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    set net $upstream
-  }
-}
 
 set leaf_links 0
 set all_links 0
@@ -139,7 +116,7 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
     set old [$si getNet]
     $si disconnect
     if {$old != "NULL"} {
-      release_link $old
+      release_scan_link $old
     }
   }
   set previous $head

@@ -191,27 +191,6 @@ proc connect_tail {port tail_net} {
 # The timing-driven placement may have buffered a flop's QN net, and its SI
 # pin then hangs behind a buffer. A buffer left without loads once its SI
 # pin moves is removed, with the nets it drove.
-proc release_net {net} {
-  while {$net != "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        return
-      }
-    }
-    if {[llength [$net getBTerms]] > 0} {
-      return
-    }
-    set driver [$net getFirstOutput]
-    if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return
-    }
-    set buffer [$driver getInst]
-    set upstream [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    set net $upstream
-  }
-}
 
 set released 0
 foreach clock {core_clk ahb_hclk} {
@@ -221,7 +200,7 @@ foreach clock {core_clk ahb_hclk} {
     set old [$si getNet]
     $si disconnect
     if {$old != "NULL" && $old != [[$inst findITerm QN] getNet]} {
-      release_net $old
+      release_scan_link $old
       incr released
     }
   }

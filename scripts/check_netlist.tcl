@@ -3,15 +3,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views $::env(HANDOFF)
 set def_file $::env(CHECK_DEF)
-set failures 0
-
-proc verdict {passed name detail} {
-  global failures
-  if {!$passed} {
-    incr failures
-  }
-  puts "[expr {$passed ? "PASS" : "FAIL"}] $name: $detail"
-}
+source scripts/verdict.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {

@@ -6,15 +6,7 @@ set work $::env(HANDOFF_CHECK)
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set process [dict get {slow SS fast FF} $corner]
-set failures 0
-
-proc verdict {passed name detail} {
-  global failures
-  if {!$passed} {
-    incr failures
-  }
-  puts "[expr {$passed ? "PASS" : "FAIL"}] $name: $detail"
-}
+source scripts/verdict.tcl
 
 # The FF view of the RVT XOR, XNOR and HA cells has a non-unate arc that the
 # SS view lacks, and the timer drops it with a warning per arc.

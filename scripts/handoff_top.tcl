@@ -8,15 +8,7 @@ set lef $::env(CHECK_LEF)
 set late $::env(CHECK_LIB)
 set early $::env(CHECK_EARLY_LIB)
 set process [dict get {slow SS fast FF} $corner]
-set failures 0
-
-proc verdict {passed name detail} {
-  global failures
-  if {!$passed} {
-    incr failures
-  }
-  puts "[expr {$passed ? "PASS" : "FAIL"}] $name: $detail"
-}
+source scripts/verdict.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
