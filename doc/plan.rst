@@ -550,7 +550,7 @@ until its registers' mean lies within half a step of the gated registers'
 mean, then each gate gains buffers at its clock input, or loses the
 builder's, until its registers' mean lies within half a step of the free
 registers'. The mean arrival of every group is then the same within a step,
-and the spread inside a group is what remains: about 80 ps in a context,
+and the spread inside a group is what remains: about 60 ps in a context,
 whose registers cover about 120 x 80 um.
 
 Each SRAM's clock pin is taken off before the build and hung afterwards on
