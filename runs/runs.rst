@@ -75,6 +75,8 @@ The records:
 - ``clock-tree-read-stage.rst``: placement, trees and global route of the
   new history read stage, with measured clock balancing, the bounded setup
   repair and the scan chains regrouped by clock leaf.
+- ``eco-freeze-trial.rst``: the first trial of the ECO stage on the routed
+  freeze design, stopped in the router's first iteration.
 - ``signoff-routed.rst``: the sign-off command with every group on the
   routed freeze design, and our own checks on it.
 - ``handoff-routed.rst``: the hand-off views of the routed freeze design and

@@ -100,7 +100,10 @@ Open (what the sign-off command judges as a miss is listed in
   cycle (`runs/clock-tree-read-stage.rst`). That class is the next RTL and
   placement work, before detailed routing.
 - The current RTL is not routed yet, so the sign-off run is on the freeze
-  design. The ECO stage (`make eco`) has not run on it.
+  design. The ECO stage (`make eco`) ran once on the routed freeze design
+  through its repairs (setup -187.0 to -163.8 ps in 174 s); its router was
+  stopped in the first iteration, which at that pace takes about 80 minutes
+  on four threads (`runs/eco-freeze-trial.rst`).
 - Hold (-6.4 ps at SS on one scan input), one port register's clock skew
   (53.8 ps against 45.5 ps), 76 pins over the slew limit at SS and four
   scan ports that meet logic unbuffered, all on the routed freeze design.
