@@ -1,5 +1,5 @@
 ECO stage, first trial on the routed freeze design
-=================================================
+==================================================
 
 ``flow/eco.tcl`` as of ``e221474`` (setup repair bounded to the worst
 endpoint of 20 passes) on a copy of the routed freeze design's
