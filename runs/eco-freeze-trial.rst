@@ -23,7 +23,7 @@ Setup repair (20 passes, 174 s)   -187.0 to -163.8 ps, 3,772 to
 Hold repair                       37 endpoints, 36 buffers
 Nets whose wires were taken out   4,386
 Router's pin access               15 min 12 s, 7.6 GB
-Router's first iteration          10% after 8 min, 10 GB
+Router's first iteration          20% after 16 min, 10 GB
 ================================= ================================
 
 The router had not finished its first iteration when the trial was stopped
