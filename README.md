@@ -143,9 +143,10 @@ coverage checks on the RTL, the four-state reset simulation of the synthesized n
 with its bad input, the flow from synthesis through placement, the sign-off
 command's early checks on the placed database, and the placement check with
 its bad inputs. The steps run four at a time, so the flow through
-placement bounds the time: 35 minutes in the last rehearsal in a clean
-clone with an empty HOME (commit `a6dfe41`, beside other runs), of which
-synthesis took 9 minutes and global placement 18. Other targets:
+placement bounds the time: 35 and 40 minutes in the last two rehearsals in
+a clean clone with an empty HOME (commits `a6dfe41` and `09924d4`, beside
+other runs), of which synthesis took 9 to 12 minutes and global placement
+18 to 20. Other targets:
 
 | Target | What it does |
 |---|---|
