@@ -44,33 +44,19 @@ module status_crossing (
     logic acknowledge_synced;
 
     // Event counters
-    // Each counter adds at most three in a cycle. Above the low two bits the carry into a bit is the AND of the
-    // bits below it, built in doubling steps, because a plain adder's carry chain ran over 24 cells at SS.
-    function automatic logic [31:0] add_small(input logic [31:0] value, input logic [1:0] step);
-        logic [2:0]  low;
-        logic [29:0] ones_below;
-        low = {1'b0, value[1:0]} + {1'b0, step};
-        ones_below = {value[30:2], 1'b1};
-        for (int span = 1; span < 30; span = span * 2) begin
-            ones_below = ones_below & ((ones_below << span) | 30'((1 << span) - 1));
-        end
-        return {value[31:2] ^ ({30{low[2]}} & ones_below), low[1:0]};
-    endfunction
-
     logic [6:0][31:0] count;
 
     always_ff @(posedge core_clock) begin
         if (!core_reset_n) begin
             count <= '0;
         end else begin
-            count[RECORDS] <= add_small(count[RECORDS], {1'b0, record_written});
-            count[TRIGGERS] <= add_small(count[TRIGGERS], {1'b0, trigger_started});
-            count[TRIGGERS_DROPPED] <= add_small(count[TRIGGERS_DROPPED], {1'b0, trigger_dropped});
-            count[LOOKUPS_SKIPPED] <= add_small(count[LOOKUPS_SKIPPED], {1'b0, lookup_skipped});
-            count[PREFETCHES_ISSUED] <= add_small(count[PREFETCHES_ISSUED],
-                                                  {prefetch_issued[0] & prefetch_issued[1], prefetch_issued[0] ^ prefetch_issued[1]});
-            count[PREFETCHES_FILTERED] <= add_small(count[PREFETCHES_FILTERED], filtered_count);
-            count[CYCLES] <= add_small(count[CYCLES], 2'd1);
+            count[RECORDS] <= count[RECORDS] + 32'(record_written);
+            count[TRIGGERS] <= count[TRIGGERS] + 32'(trigger_started);
+            count[TRIGGERS_DROPPED] <= count[TRIGGERS_DROPPED] + 32'(trigger_dropped);
+            count[LOOKUPS_SKIPPED] <= count[LOOKUPS_SKIPPED] + 32'(lookup_skipped);
+            count[PREFETCHES_ISSUED] <= count[PREFETCHES_ISSUED] + 32'(prefetch_issued[0]) + 32'(prefetch_issued[1]);
+            count[PREFETCHES_FILTERED] <= count[PREFETCHES_FILTERED] + 32'(filtered_count);
+            count[CYCLES] <= count[CYCLES] + 32'd1;
         end
     end
 
