@@ -55,7 +55,7 @@ define flow_stage
 $(FLOW_BUILD)/$(1): $(call flow_stamp,flow/$(2).tcl flow/common.tcl $(3))
 	@mkdir -p $(FLOW_LOGS)
 	/usr/bin/time -f "$(2): %e s" -a -o $(FLOW_LOGS)/times.txt \
-	  $(FLOW_OPENROAD) flow/$(2).tcl > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -40 $(FLOW_LOGS)/$(2).log; exit 1; }
+	  $$(FLOW_OPENROAD) flow/$(2).tcl > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -40 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
 $(eval $(call flow_stage,2_floorplan.odb,floorplan,$(FLOW_NETLIST) $(FLOW_SDC)))
@@ -68,6 +68,11 @@ $(eval $(call flow_stage,5_grt.odb,global_route,$(FLOW_BUILD)/4_cts.odb flow/cor
 $(eval $(call flow_stage,5_route.odb,detail_route,$(FLOW_BUILD)/5_grt.odb flow/corners.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,5_eco.odb,eco,$(FLOW_BUILD)/5_route.odb flow/corners.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,6_final.odb,final,$(FLOW_BUILD)/5_eco.odb flow/corners.tcl $(FLOW_SDC)))
+
+# The detailed route takes most of the flow's time and runs alone, on more
+# threads. Its result repeats at this count.
+ROUTE_THREADS ?= 12
+$(FLOW_BUILD)/5_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 
 # GDS
 # The platform's KLayout technology carries the layer map, and its LEF
