@@ -62,25 +62,77 @@ proc instance_places {} {
 set pins_before [net_pins]
 set places_before [instance_places]
 
+# Threshold swaps
+# Every combinational cell on a path at SS with less than 5 ps of slack goes
+# to SLVT, worst path first, while SLVT stays within 24% of the standard
+# cells (the limit is 25%). Each round times the block again, since paths
+# that met before can then lead. The L, R and SL flavours of a cell differ
+# only in their implants, so a swap keeps every wire. OpenROAD's own vt_swap
+# sequence changed one cell a step, about 16 a minute on this design, and
+# had not ended after 32 minutes.
+proc swap_failing_paths {max_share} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_* $master]} {
+      incr cells
+      if {[string match *_SL $master]} {
+        incr slvt
+      }
+    }
+  }
+  set budget [expr {int($max_share * $cells) - $slvt}]
+
+  set targets {}
+  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 5 -sort_by_slack] {
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      set name [get_full_name $inst]
+      set cell [get_property $inst ref_name]
+      if {[dict exists $targets $name] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $cell -> stem]} {
+        continue
+      }
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $cell]} {
+        continue
+      }
+      dict set targets $name ${stem}SL
+    }
+  }
+
+  set swapped 0
+  dict for {name target} $targets {
+    if {$swapped >= $budget} {
+      break
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]
+    incr swapped
+  }
+  return $swapped
+}
+
+hold_test_pins
+set swapped 0
+for {set round 0} {$round < 5} {incr round} {
+  set count [swap_failing_paths 0.24]
+  puts "Threshold swaps, round $round: $count cells"
+  incr swapped $count
+  if {$count == 0} {
+    break
+  }
+}
+
 # Repairs
 # The electrical repair with the test pins free, so that the scan enable's
-# tree counts. Setup is repaired first by threshold swaps alone on every
-# failing endpoint: the L, R and SL flavours of a cell differ only in their
-# implant layers, so a swap needs no new wires. A repair with every move,
-# bounded as in the tree stage, follows on what is left, then the hold
-# repair at every corner, each with a small margin for the new wires.
+# tree counts, then the hold repair at every corner with a small margin for
+# the new wires. The ECO makes no setup moves that change a footprint: on
+# the routed freeze design 20 passes resized 1,951 cells, and the router
+# then had 4,386 nets to mend across the whole block.
 global_route -start_incremental
 
 free_test_pins
 repair_design -slew_margin 10 -cap_margin 10
-hold_test_pins
-set start [clock seconds]
-repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -skip_last_gasp
-puts "Threshold swaps: [expr {[clock seconds] - $start}] s"
-set start [clock seconds]
-repair_timing -setup -setup_margin 5 -repair_tns 0 -max_passes 20 -skip_last_gasp
-puts "Setup repair: [expr {[clock seconds] - $start}] s"
-free_test_pins
 repair_timing -hold -hold_margin 5
 hold_test_pins
 
@@ -153,7 +205,7 @@ extracted_timing $build/5_eco_after.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
 set summary [open $reports/eco.rpt w]
 foreach {heading lines} [list "Before the ECO" $before "After the ECO" [concat [summary_lines] \
-    [list "Nets rerouted: $rerouted" "Routing violations: $violations"]]] {
+    [list "Cells swapped to SLVT: $swapped" "Nets rerouted: $rerouted" "Routing violations: $violations"]]] {
   foreach channel [list stdout $summary] {
     puts $channel $heading
     foreach line $lines {

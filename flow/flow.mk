@@ -69,10 +69,10 @@ $(eval $(call flow_stage,5_route.odb,detail_route,$(FLOW_BUILD)/5_grt.odb flow/c
 $(eval $(call flow_stage,5_eco.odb,eco,$(FLOW_BUILD)/5_route.odb flow/corners.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,6_final.odb,final,$(FLOW_BUILD)/5_eco.odb flow/corners.tcl $(FLOW_SDC)))
 
-# The detailed route takes most of the flow's time and runs alone, on more
-# threads. Its result repeats at this count.
+# The detailed route and the ECO's route take most of the flow's time and
+# run alone, on more threads. Their results repeat at this count.
 ROUTE_THREADS ?= 12
-$(FLOW_BUILD)/5_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_eco.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 
 # GDS
 # The platform's KLayout technology carries the layer map, and its LEF
