@@ -177,17 +177,24 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$changed && [$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$changed} {
     incr rerouted
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 puts "Nets rerouted: $rerouted"
 
+# The router reads every pin of the block again, even for a handful of
+# nets, so it runs only when some net changed. Swaps alone change none.
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-set start [clock seconds]
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-puts "Detailed routing: [expr {[clock seconds] - $start}] s"
+file delete $reports/eco_drc.rpt
+if {$rerouted > 0} {
+  set start [clock seconds]
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  puts "Detailed routing: [expr {[clock seconds] - $start}] s"
+}
 
 set violations 0
 if {[file exists $reports/eco_drc.rpt]} {
