@@ -45,10 +45,12 @@ Changes since the freeze, each with its report:
   ports 0 and 1 only for a trigger read, and their contexts sit out that
   cycle's arbitration (DR-24). Reason: the workload run's idle port cycles,
   counted by reason (`runs/workload-idle-reasons.rst`).
-- `d187617`: the event counters add in log depth. Reason: after the trees
-  the PREFETCHES_ISSUED counter's adder was the worst path at -53.4 ps
-  (`runs/clock-tree-leaf-balancing.rst`). Placed at +10.9 ps with ideal
-  clocks.
+- `d187617`, taken back in `f2d8119`: the event counters added in log
+  depth, because after the trees the PREFETCHES_ISSUED counter's adder was
+  the worst path at -53.4 ps. It placed at +10.9 ps with ideal clocks, but
+  after the tree the same flow gave -62.5 ps and TNS -41.8 ns, against
+  -53.4 ps and -13.2 ns without it (`runs/clock-tree-leaf-balancing.rst`).
+  The current RTL is therefore that of `dfb5959`.
 
 The routed and signed-off design below is the freeze RTL. The RTL of
 `dfb5959` has been taken through the trees and global route
