@@ -101,46 +101,10 @@ for {set round 0} {$round < 5} {incr round} {
   }
 }
 
-# Hold
-# On each path that misses hold at any corner, LVT and SLVT cells with at
-# least 30 ps of setup slack go to RVT, the slowest flavour. The test pins
-# are free, so that the shift paths count.
-proc swap_hold_paths {} {
-  set targets {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-      -slack_max 0 -sort_by_slack] {
-    foreach pin [[$end path] pins] {
-      set inst [$pin instance]
-      set name [get_full_name $inst]
-      set cell [get_property $inst ref_name]
-      if {[dict exists $targets $name] || ![regexp {^(.*_ASAP7_75t_)(L|SL)$} $cell -> stem]} {
-        continue
-      }
-      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $cell]} {
-        continue
-      }
-      set setup_slack [get_property $pin slack_max]
-      if {$setup_slack eq "" || $setup_slack < 30} {
-        continue
-      }
-      dict set targets $name ${stem}R
-    }
-  }
-  dict for {name target} $targets {
-    swap_cell $name $target
-  }
-  return [dict size $targets]
-}
-
-free_test_pins
-for {set round 0} {$round < 3} {incr round} {
-  set count [swap_hold_paths]
-  puts "Hold swaps, round $round: $count cells"
-  if {$count == 0} {
-    break
-  }
-}
-hold_test_pins
+# Hold is not swapped here. A hold pass that swapped LVT and SLVT cells to
+# RVT on missing paths, with the test pins free, stopped the timer with an
+# assertion (TableBlock index) after the setup swaps, so hold misses are
+# left to the reports.
 
 # Reports on the same extraction
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
