@@ -34,16 +34,8 @@ set before [summary_lines]
 set swaps {}
 
 proc swap_cell {name target} {
-  set inst [get_cells $name]
-  replace_cell $inst [lindex [get_lib_cells */$target] 0]
-  lappend ::swaps [list [[sta::sta_to_db_inst $inst] getName] $target]
-}
-
-# Cells of the clock trees keep their flavour, since a path's pins include
-# its launching clock's branch and a swap there would move the arrivals.
-set clock_cells {}
-foreach inst [all_fanin -to [all_registers -clock_pins] -flat -only_cells] {
-  dict set clock_cells [get_full_name $inst] 1
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]
+  lappend ::swaps [list $name $target]
 }
 
 proc standard_cell_counts {} {
@@ -60,6 +52,11 @@ proc standard_cell_counts {} {
   }
   return [list $cells $slvt]
 }
+
+# Cells of the clock trees keep their flavour, since a path's pins include
+# its launching clock's branch and a swap there would move the arrivals.
+# They are known by the names that the tree stage gives them.
+set clock_names {^(clkbuf|clkload|clock_delay|sram_clock_buffer|delaybuf|core_clk|ahb_hclk)}
 
 # Setup
 # Every combinational cell on a path at SS with less than 5 ps of slack goes
@@ -82,8 +79,7 @@ proc swap_setup_paths {max_share} {
       if {[dict exists $targets $name] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $cell -> stem]} {
         continue
       }
-      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $cell] || [dict exists $::clock_cells $name]
-          || [string match clk* $name]} {
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $cell] || [regexp $::clock_names $name]} {
         continue
       }
       dict set targets $name ${stem}SL

@@ -11,6 +11,9 @@ set count 0
 while {[gets $channel line] >= 0} {
   lassign $line name target
   set inst [$block findInst $name]
+  if {$inst == "NULL"} {
+    set inst [$block findInst [string map {\[ \\[ \] \\]} $name]]
+  }
   set master [$db findMaster $target]
   if {$inst == "NULL" || $master == "NULL"} {
     error "ECO swap $name to $target: no such instance or cell"
