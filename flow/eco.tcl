@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/extraction.tcl
 
 read_corner_libraries
 read_db $build/5_route.odb
@@ -10,19 +11,11 @@ read_constraints $sdc_file
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Timing on the extracted routes, each corner reading the parasitics back
+# Timing on the extracted routes
 # The extraction drops the router's patches from this session's database,
 # so the swaps are written to a list and made on the routed database in a
 # session of their own (flow/eco_apply.tcl).
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_eco.spef
-foreach corner {slow typical fast} {
-  read_spef -corner $corner $build/5_eco.spef
-}
-set ::clock_tree_built 1
-read_constraints $sdc_file
+read_extraction $build/5_eco.spef
 set before [summary_lines]
 
 # Only threshold swaps

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/extraction.tcl
 
 read_corner_libraries
 read_db $build/5_eco.odb
@@ -28,19 +29,9 @@ write_def $build/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $build/6_final.v
 
 # Timing on the extracted routes
-# The extraction's parasitics are read back for each corner: left to the
-# extraction alone, the timer annotated no corner of its own, and this
-# report read 157 ps of setup and 69 ps of hold away from sign-off's. The
-# constraints are read again on the annotated clocks for the port budgets.
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner {slow typical fast} {
-  read_spef -corner $corner $build/6_final.spef
-}
-set ::clock_tree_built 1
-read_constraints $sdc_file
+# Without the read-back for each corner this report read 157 ps of setup
+# and 69 ps of hold away from sign-off's.
+read_extraction $build/6_final.spef
 
 set timing $reports/final_timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \

@@ -66,8 +66,8 @@ $(eval $(call flow_stage,3_place.odb,place,$(FLOW_BUILD)/3_gpl.odb $(FLOW_SDC)))
 $(eval $(call flow_stage,4_cts.odb,cts,$(FLOW_BUILD)/3_place.odb flow/corners.tcl flow/clock_groups.tcl flow/scan_restitch.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,5_grt.odb,global_route,$(FLOW_BUILD)/4_cts.odb flow/corners.tcl flow/clock_groups.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,5_route.odb,detail_route,$(FLOW_BUILD)/5_grt.odb flow/corners.tcl $(FLOW_SDC)))
-$(eval $(call flow_stage,5_eco.odb,eco,$(FLOW_BUILD)/5_route.odb flow/eco_apply.tcl flow/corners.tcl $(FLOW_SDC)))
-$(eval $(call flow_stage,6_final.odb,final,$(FLOW_BUILD)/5_eco.odb flow/corners.tcl $(FLOW_SDC)))
+$(eval $(call flow_stage,5_eco.odb,eco,$(FLOW_BUILD)/5_route.odb flow/eco_apply.tcl flow/extraction.tcl flow/corners.tcl $(FLOW_SDC)))
+$(eval $(call flow_stage,6_final.odb,final,$(FLOW_BUILD)/5_eco.odb flow/extraction.tcl flow/corners.tcl $(FLOW_SDC)))
 
 # The detailed route and the ECO's route take most of the flow's time and
 # run alone, on more threads. Their results repeat at this count.
