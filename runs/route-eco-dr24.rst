@@ -120,13 +120,28 @@ The electrical report of the same extraction lists 163 pins over the
 input ``A`` of single cells up to 553 ps. The ECO has no repair for them,
 since buffers would need the router.
 
+Final stage
+-----------
+
+``flow/final.tcl`` filled the swapped database and extracted it again in a
+session of its own. Its report gives the ECO's figures exactly (SS setup
+-66.7 ps, TNS -7.03 ns, hold -1.7, -5.4 and -10.5 ps at SS, TT and FF,
+15.4% SLVT), so the swaps on the routed database reproduce what the ECO
+timed. Utilization with fill is 96.8%.
+
+The final database by unit (``make final-picture``), with the ten SRAMs
+and the M8 and M9 supply straps:
+
+.. image:: route-eco-dr24.png
+   :width: 640
+
 Not done
 --------
 
 The hold misses (worst -10.5 ps at FF, on scan inputs) and the slew
-misses stay. The ECO's swaps were timed on the extraction of the routed
-database; the final stage's own extraction and the sign-off command's
-figures on this database follow in the closing section of this record if
-they were made. No detailed-route violation bins by place were made,
-although the router now wrote its report after each iteration
-(``drt_drc.rpt-1.rpt`` to ``-5.rpt``).
+misses stay, since the ECO inserts no cells. The sign-off command did not
+run with every group on this database in this run. No detailed-route
+violation bins by place were made, although the router now wrote its
+report after each iteration (``drt_drc.rpt-1.rpt`` to ``-5.rpt``). After
+these runs the extraction read-back moved into ``flow/extraction.tcl``
+(``bfa90a7``) with the same commands; that version has not been run.

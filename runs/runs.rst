@@ -9,35 +9,37 @@ as a dash). Hold is the worst hold slack in ps at any corner. Area is the
 standard-cell area without taps and fill. Each run's
 record names the commit it was made from.
 
-================================== ========= ============ ========= ========== ==== ======== ====== ========== ============
-Run                                Contexts  Stage        WNS (ps)  TNS (ns)   Hold Overflow DRC    Cells      Area (um2)
-================================== ========= ============ ========= ========== ==== ======== ====== ========== ============
-``first-synthesis``                16        synthesis    \-        \-         \-   \-       \-     88,600     11,049
-``first-placement``                16        placement    -156.7    -140.4     \-   \-       \-     90,205     12,133
-``synthesis-12-contexts``          12        synthesis    \-        \-         \-   \-       \-     77,882     9,813
-``placement-12-contexts``          12        placement    18.5      0.0        \-   \-       \-     77,478     10,662
-``synthesis-three-pairs``          12        synthesis    \-        \-         \-   \-       \-     99,327     12,815
-``placement-three-pairs``          12        placement    -38.9     -1.84      \-   \-       \-     100,920    14,140
-``placement-lane-copies``          12        placement    -156.9    -42.78     \-   \-       \-     102,494    14,320
-``clock-tree``                     12        clock tree   4.0       0.0        10.0 \-       \-     80,768     11,139
-``global-route``                   12        global route 2.5       0.0        7.7  0        \-     80,802     11,146
-``synthesis-three-lanes``          12        synthesis    \-        \-         \-   \-       \-     107,802    13,872
-``placement-three-lanes``          12        placement    -116.4    -10.75     \-   \-       \-     113,755    15,676
-``synthesis-filter-split``         12        synthesis    \-        \-         \-   \-       \-     111,938    14,315
-``placement-filter-split``         12        placement    -56.7     -0.49      \-   \-       \-     112,002    15,583
-``clock-tree-filter-split``        12        clock tree   -169.7    -105.83    -2.5 \-       \-     120,929    16,541
-``global-route-filter-split``      12        global route -193.2    -176.55    -0.1 0        \-     120,972    16,545
-``detail-route-first``             12        detailed     \-        \-         \-   \-       58,957  120,972    16,545
-``detail-route-reserve``           12        detailed     -187.0    -146.80    -6.4 \-       0       121,222    16,565
-``placement-shallow-enables``      12        placement    -16.2     -0.05      \-   \-       \-     110,394    15,453
-``clock-tree-shallow-enables``     12        clock tree   -132.4    -104.86    -2.0 \-       \-     120,036    16,466
-``global-route-shallow-enables``   12        global route -190.1    -164.17    2.0  0        \-     120,479    16,500
-``placement-read-stage``           12        placement    2.3       0.00       \-   \-       \-     109,554    15,417
-``clock-tree-read-stage``          12        clock tree   -39.5     -8.28      8.4  \-       \-     118,789    16,419
-``global-route-read-stage``        12        global route -118.6    -54.83     1.7  0        \-     119,357    16,481
-``clock-tree-chains-by-leaf``      12        clock tree   -35.4     -9.00      9.3  \-       \-     115,910    16,208
-``global-route-chains-by-leaf``    12        global route -132.3    -53.05     5.0  0        \-     116,215    16,246
-================================== ========= ============ ========= ========== ==== ======== ====== ========== ============
+================================== ========= ============ ========= ========== ===== ======== ====== ========== ============
+Run                                Contexts  Stage        WNS (ps)  TNS (ns)   Hold  Overflow DRC    Cells      Area (um2)
+================================== ========= ============ ========= ========== ===== ======== ====== ========== ============
+``first-synthesis``                16        synthesis    \-        \-         \-    \-       \-     88,600     11,049
+``first-placement``                16        placement    -156.7    -140.4     \-    \-       \-     90,205     12,133
+``synthesis-12-contexts``          12        synthesis    \-        \-         \-    \-       \-     77,882     9,813
+``placement-12-contexts``          12        placement    18.5      0.0        \-    \-       \-     77,478     10,662
+``synthesis-three-pairs``          12        synthesis    \-        \-         \-    \-       \-     99,327     12,815
+``placement-three-pairs``          12        placement    -38.9     -1.84      \-    \-       \-     100,920    14,140
+``placement-lane-copies``          12        placement    -156.9    -42.78     \-    \-       \-     102,494    14,320
+``clock-tree``                     12        clock tree   4.0       0.0        10.0  \-       \-     80,768     11,139
+``global-route``                   12        global route 2.5       0.0        7.7   0        \-     80,802     11,146
+``synthesis-three-lanes``          12        synthesis    \-        \-         \-    \-       \-     107,802    13,872
+``placement-three-lanes``          12        placement    -116.4    -10.75     \-    \-       \-     113,755    15,676
+``synthesis-filter-split``         12        synthesis    \-        \-         \-    \-       \-     111,938    14,315
+``placement-filter-split``         12        placement    -56.7     -0.49      \-    \-       \-     112,002    15,583
+``clock-tree-filter-split``        12        clock tree   -169.7    -105.83    -2.5  \-       \-     120,929    16,541
+``global-route-filter-split``      12        global route -193.2    -176.55    -0.1  0        \-     120,972    16,545
+``detail-route-first``             12        detailed     \-        \-         \-    \-       58,957  120,972    16,545
+``detail-route-reserve``           12        detailed     -187.0    -146.80    -6.4  \-       0       121,222    16,565
+``placement-shallow-enables``      12        placement    -16.2     -0.05      \-    \-       \-     110,394    15,453
+``clock-tree-shallow-enables``     12        clock tree   -132.4    -104.86    -2.0  \-       \-     120,036    16,466
+``global-route-shallow-enables``   12        global route -190.1    -164.17    2.0   0        \-     120,479    16,500
+``placement-read-stage``           12        placement    2.3       0.00       \-    \-       \-     109,554    15,417
+``clock-tree-read-stage``          12        clock tree   -39.5     -8.28      8.4   \-       \-     118,789    16,419
+``global-route-read-stage``        12        global route -118.6    -54.83     1.7   0        \-     119,357    16,481
+``clock-tree-chains-by-leaf``      12        clock tree   -35.4     -9.00      9.3   \-       \-     115,910    16,208
+``global-route-chains-by-leaf``    12        global route -132.3    -53.05     5.0   0        \-     116,215    16,246
+``route-dr24``                     12        global route -131.7    -80.32     -2.3  0        \-     118,034    16,367
+``route-eco-dr24``                 12        detailed     -178.9    -71.45     -10.5 \-       0      118,034    16,367
+================================== ========= ============ ========= ========== ===== ======== ====== ========== ============
 
 The records:
 
@@ -88,3 +90,8 @@ The records:
 - ``placement-selection.rst``: placement with registered selection offers
   and takes formed in the contexts (not taken), and the paths into the line
   buffers before and after.
+- ``route-dr24.rst``: the trees and global route of the DR-24 RTL, with the
+  failing endpoints by class, and its first detailed route, stopped after
+  the first iteration.
+- ``route-eco-dr24.rst``: the detailed route of the DR-24 RTL without
+  violations, the ECO by threshold swaps and the final database.

@@ -8,7 +8,7 @@ recorded stream, replays that stream to the L2 as prefetches, paced by the
 demand that the core has consumed. It is one flat block, `frontage_ipf`, in
 ASAP7 at 1.1 GHz, built once and stamped 64 times on the server die.
 
-![Routed freeze design by unit: the ten SRAMs, each unit's cells in its own colour, and the M8 and M9 supply straps](runs/floorplan-freeze.png)
+![Routed current RTL by unit after the ECO: the ten SRAMs, each unit's cells in its own colour, and the M8 and M9 supply straps](runs/route-eco-dr24.png)
 
 The specification is `doc/plan.rst` (function, microarchitecture, sizes,
 floorplan, grid and clocking) with `doc/interface.rst` (ports, registers and
@@ -52,33 +52,39 @@ Changes since the freeze, each with its report:
   -53.4 ps and -13.2 ns without it (`runs/clock-tree-leaf-balancing.rst`).
   The current RTL is therefore that of `dfb5959`.
 
-The routed and signed-off design below is the freeze RTL. The RTL of
-`dfb5959` has been taken through the trees and global route
-(`runs/route-dr24.rst`), and `d187617` through placement.
+The current RTL (that of `dfb5959`) is routed without violations and taken
+through the ECO and the final stage (`runs/route-eco-dr24.rst`). The
+sign-off command has run with every group only on the freeze RTL
+(`runs/signoff-routed.rst`).
 
 ## Targets and results
 
-The design is **not signed off**. The freeze design is routed with no
-violations, and the whole sign-off command has run on it in both modes at
-the SS, TT and FF corners (`runs/signoff-routed.rst`), and ends SIGNOFF
-OPEN: 25 checks pass, including routing, DRC, LVS, power and IR, and four
-stay open in `signoff/pending`: setup and hold timing, one port register's
-clock skew, slew limits and unbuffered scan ports, and the workload rate in
-the gate simulation.
+The design is **not signed off**. The current RTL (that of `dfb5959`) is
+routed with no violations after 3 h 12 min on twelve threads, and its ECO
+and final database are built (`runs/route-eco-dr24.rst`), but the sign-off
+command has not yet run with every group on them. The whole command has
+run on the routed freeze design in both modes at the SS, TT and FF corners
+(`runs/signoff-routed.rst`), and ended SIGNOFF OPEN: 25 checks pass,
+including routing, DRC, LVS, power and IR, and four stay open in
+`signoff/pending`: setup and hold timing, one port register's clock skew,
+slew limits and unbuffered scan ports, and the workload rate in the gate
+simulation.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Records per 1,000 cycles | at least 1,000 | 1,000 | testbench `workload`, RTL of `5f894c0` and `306fb71` |
 | Prefetches per 1,000 cycles | at least 2,000 | 2,000 on the default seed, seeds 1 to 10 and random starts 1 to 3 in RTL, and from every start of the sign-off gate simulation on the synthesized netlist; 1,999.97 on average over seeds 1 to 400, with ten runs at 1,997 or 1,999 | testbench `workload`, `runs/workload-idle-reasons.rst`, `dfb5959` |
 | Trigger-to-prefetch latency | at most 8 cycles | 8 | testbench `latency`, `5f894c0` |
-| Core clock at SS with 5% OCV, placed, current RTL | 909 ps, within 45 ps at placement | WNS +10.9 ps, no failing endpoint, ideal clocks | `runs/clock-tree-leaf-balancing.rst`, `d187617` |
+| Core clock at SS with 5% OCV, placed, current RTL | 909 ps, within 45 ps at placement | WNS -14.4 ps, one failing endpoint, ideal clocks | `runs/route-dr24.rst`, `dfb5959` |
 | Core clock at SS, current RTL after the tree and global route | no negative slack | -53.4 ps after the tree, -131.7 ps (TNS -80.3 ns) after global route, in the filter compare and the line selection (open) | `runs/route-dr24.rst`, `dfb5959` |
+| Core clock at SS, current RTL routed, flow's extraction | no negative slack | -178.9 ps (TNS -71.45 ns) after the route, -66.7 ps (TNS -7.03 ns) after the ECO's threshold swaps (open) | `runs/route-eco-dr24.rst`, flow of `da12204` |
+| Hold, current RTL routed, flow's extraction | no negative slack | -1.7 ps at SS, -5.4 ps at TT, -10.5 ps at FF (open) | `runs/route-eco-dr24.rst`, `da12204` |
 | Setup at SS, routed, both modes | no negative slack | -187.0 ps in func, 3,647 of 27,941 endpoints; shift +519.8 ps (open) | `runs/signoff-routed.rst`, freeze design, `a68ee8f` |
 | Hold, routed, every corner | no negative slack | -6.4 ps at SS, -0.1 ps at FF, one and two endpoints (open) | `runs/signoff-routed.rst`, `a68ee8f` |
-| Detailed routing | no violations | 0 router violations, 0 DRC violations | `runs/detail-route-reserve.rst`, `runs/signoff-routed.rst`, `a68ee8f` |
-| Placed cells | about 110,000 at 12 contexts (first estimate 50,000, corrected); sign-off size check | 110,636 placed (`d187617`); 118,034 after global route with the trees and hold buffers (`dfb5959`); 121,222 routed (freeze); size check passes at 111,928 synthesized cells (freeze) | `runs/clock-tree-leaf-balancing.rst`, `runs/route-dr24.rst`, `runs/signoff-routed.rst` |
+| Detailed routing | no violations | current RTL: 0 router violations, no antenna violation (3 h 12 min on twelve threads, peak 45.8 GB); freeze design: 0 router and 0 DRC violations | `runs/route-eco-dr24.rst`, `c9d211c`; `runs/signoff-routed.rst`, `a68ee8f` |
+| Placed cells | about 110,000 at 12 contexts (first estimate 50,000, corrected); sign-off size check | 110,831 placed and 118,034 routed with the trees and hold buffers (`dfb5959`); 121,222 routed (freeze); size check passes at 111,928 synthesized cells (freeze) | `runs/route-dr24.rst`, `runs/route-eco-dr24.rst`, `runs/signoff-routed.rst` |
 | Outline | 1.5:1 at 52% | core 250.29 x 166.86 um, die 256.77 x 171.18 um, 51.9% at the start | `make check-final`, `runs/signoff-routed.rst` |
-| SLVT share | at most 25% | 10.2% of 121,222 standard cells, routed | `make check-final`, `a68ee8f` |
+| SLVT share | at most 25% | 15.4% of 118,034 standard cells after the ECO (current RTL); 10.2% of 121,222 routed (freeze) | `runs/route-eco-dr24.rst`, `da12204`; `make check-final`, `a68ee8f` |
 | Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | 0.74% (5.19 mV) at the workload's 61.2 mW; 0.91% VDD and 0.89% VSS at 1.25 times with each SRAM at its stated power | `runs/signoff-routed.rst`, `runs/handoff-routed.rst`, `make ir-maps`, `a68ee8f` |
 | Hand-off views | the abstract's port timing equals the block's | within 0.01 ps at SS and FF on 1,178 figures; `core_rst_n` 27 ps pessimistic | `runs/handoff-routed.rst`, `make handoff-check`, `a68ee8f` |
 | Scan shift through every chain | every chain shifts | 16 chains of 13,551 flops on the routed netlist | `make scan-shift`, `a68ee8f` |
@@ -101,34 +107,34 @@ run on the routed design.
 Open (what the sign-off command judges as a miss is listed in
 `signoff/pending`):
 
-- Setup timing. On the routed freeze design setup misses by 187.0 ps at SS
-  on the filter's compare path, and 3,647 endpoints miss. On the RTL of
-  `dfb5959` it misses by 53.4 ps after the tree and by 131.7 ps (TNS
-  -80.3 ns, 2,474 endpoints) after global route (`runs/route-dr24.rst`).
-  The worst path is the filter compare again, through a lane line's buffer
-  tree and five OR levels of small cells, and the largest class (882
-  endpoints, -31.0 ns) is the line selection's takes into every context's
-  buffers, with little clock skew. The flow repairs setup after the tree
-  only, in 20 bounded passes. A trial that adds threshold swaps on every
-  failing endpoint and a bounded repair to the global route stage did not
-  finish its first pass, and a trial that registers the selection's offers
-  gained nothing at placement (`runs/placement-selection.rst`). On the
-  counter RTL of `d187617` the tree left the contexts 31 ps before the free
-  registers (12 ps on `dfb5959`) and setup at -62.5 ps, so the tree's
-  balancing needs a last measured pass after legalization.
-- The current RTL is not routed yet, so the sign-off run is on the freeze
-  design. The detailed route of `dfb5959` was stopped after its first
-  iteration (49,775 violations, 78.8 minutes, 40.6 GB), and the ECO stage
-  (`make eco`, now with threshold swaps first) has run only on the routed
-  freeze design (`runs/eco-freeze-trial.rst`).
-- Hold (-6.4 ps at SS on one scan input), one port register's clock skew
-  (53.8 ps against 45.5 ps), 76 pins over the slew limit at SS and four
-  scan ports that meet logic unbuffered, all on the routed freeze design.
-  The flow now ends every scan chain on an ungated register, buffers every
-  scan port, repairs slew with a 20% margin and hold at SS, TT and FF; on
-  the current RTL the port registers lie within 21 ps of their mean after
-  the tree. None of this has been judged by the sign-off command on a
-  routed design yet.
+- Setup timing. On the routed current RTL setup misses by 178.9 ps at SS
+  after the route and by 66.7 ps (TNS -7.03 ns) after the ECO, which swaps
+  7,039 cells on paths within 5 ps of failing to SLVT in five rounds
+  (`runs/route-eco-dr24.rst`). After global route the worst path is the
+  filter compare, through a lane line's buffer tree and five OR levels of
+  small cells, and the largest class (882 endpoints, -31.0 ns) is the line
+  selection's takes into every context's buffers (`runs/route-dr24.rst`).
+  The same swaps took the global-route database from -119.9 to -17.4 ps on
+  placement parasitics in 13 s, so they belong in the global-route stage
+  as well, which has not been run yet. A trial that registers the
+  selection's offers gained nothing at placement
+  (`runs/placement-selection.rst`). The tree's balancing needs a last
+  measured pass after legalization (`runs/clock-tree-leaf-balancing.rst`).
+- The sign-off command has not run on the routed current RTL, so its
+  verdicts are those of the freeze design. The ECO inserts no cells: a
+  version with slew and hold buffers sent the router over the whole block
+  (2.2 million violations counted at 40% of its first iteration, memory
+  past 47 GB), and the extraction drops the router's patches from its
+  session, so a routing ECO needs its timing from a session of its own.
+- Hold, slew and skew. On the routed current RTL the flow's extraction
+  gives hold at -1.7 ps at SS, -5.4 ps at TT and -10.5 ps at FF, and 163
+  pins over the slew limit at the three corners together, up to 553 ps.
+  On the routed freeze design the sign-off command found hold at -6.4 ps,
+  one port register's clock skew at 53.8 ps against 45.5 ps, 76 pins over
+  the slew limit at SS and four scan ports that meet logic unbuffered. The
+  flow now ends every scan chain on an ungated register, buffers every scan
+  port, repairs slew with a 20% margin and hold at SS, TT and FF before the
+  route.
 - The prefetch rate has little margin (DR-24, fixed in the scheduler at
   `dfb5959`). Seeds 1 to 10 and the gate simulation's random starts give
   2,000 prefetches per 1,000 cycles with no idle port cycle, but ten of
@@ -139,9 +145,10 @@ Open (what the sign-off command judges as a miss is listed in
   them (`doc/plan.rst`, Testbench): an ASID bit inverted at ingress (4 in
   the current draw) and a context's clock-gate enable stuck at 1 (109),
   which `make bench` catches with `tb/gate_checks.sv`.
-- The detailed route needs about 42 GB and 2 h 43 min on eight threads
-  (freeze design); its first iteration's violations are 54% on M2, where pin
-  access in the dense rows starts them (`runs/route-dr24.rst`).
+- The detailed route of the current RTL needs 3 h 12 min on twelve threads
+  and peaks at 45.8 GB, within 2 GB of the machine's memory; its first
+  iteration's violations are 54% on M2, where pin access in the dense rows
+  starts them (`runs/route-dr24.rst`, `runs/route-eco-dr24.rst`).
 - Hand-off: the LEF has not been routed to in a chip top, and the flow's own
   GDS (`make gds`, which sign-off reads) still carries the clock corridor's
   placement blockages on 31/0, a layer outside the platform's map. The
@@ -168,7 +175,7 @@ minutes and global placement at 24. Other targets:
 |---|---|
 | `make bench` | builds the testbench with Verilator, with the RTL's assertions, the clock-gate checks of `tb/gate_checks.sv` and the count of idle L2 port cycles by reason of `tb/idle_reasons.sv`, and runs every run; `PLUSARGS=+seed=N` draws another stimulus and `POWERUP_SEED=N` starts the unreset flops and the SRAM models from random values |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow stages up to placement, each saving a database under `build/flow/` (placement is global placement with scan stitching, then repair and legalization) |
-| `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the clock trees, balanced by measured arrival, with the chains regrouped by clock leaf, a bounded setup repair and hold repair at SS, TT and FF; global routing on M2 to M7; detailed routing with antenna repair; the ECO on the routed database (slew, setup and hold, then the touched nets routed again); fill and the final database; and the GDS (`make final-picture` draws the unit map, `make final-wires-picture` the routed wires) |
+| `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the clock trees, balanced by measured arrival, with the chains regrouped by clock leaf, a bounded setup repair and hold repair at SS, TT and FF; global routing on M2 to M7; detailed routing with antenna repair (on `ROUTE_THREADS`, default 12); the ECO on the routed database (threshold swaps to SLVT on paths near failing, which keep every wire); fill and the final database; and the GDS (`make final-picture` draws the unit map, `make final-wires-picture` the routed wires) |
 | `make clock-report` | the clock arrival at SS by group (SRAMs, each kind of gated branch, free and port registers) on `CLOCK_DB` (default the tree stage's database), as the tree and global-route stages report it |
 | `make setup-classes` | the failing setup endpoints at SS on `CLASS_DB` (default the tree stage's database; `CLASS_PARASITICS=global_routing` after global route), counted by launching and capturing register with their worst slack and mean clock skew |
 | `make handoff` | the hand-off views under `build/handoff/` from `build/flow/6_final.*` alone: GDS, LEF, late and early Liberty at the slow and fast corners (each corner in sessions of its own), netlists with and without physical cells, SPEF of each corner and the SDC of each mode |
