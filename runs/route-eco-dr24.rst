@@ -129,6 +129,37 @@ session of its own. Its report gives the ECO's figures exactly (SS setup
 15.4% SLVT), so the swaps on the routed database reproduce what the ECO
 timed. Utilization with fill is 96.8%.
 
+Sign-off timing group
+---------------------
+
+``signoff run signoff/frontage_ipf.toml --only timing --out
+build/signoff/timing`` ran on the final database and GDS (both modes, SS,
+TT and FF). It had given these results when the run was stopped for the
+landing, before its clock and constraint checks ended:
+
+============ ======== ==============================================================
+Check        Result   Figures
+============ ======== ==============================================================
+slack        open     setup -66.7 ps in func at SS (``lane_line[24]`` to
+                      ``stage_repeat[0]``), 422 of 28,253 endpoints, -7.03 ns;
+                      hold -1.7 ps at SS, -4.2 ps at TT, -9.8 ps at FF (23
+                      endpoints), all from ``scan_in[9]`` to a scheduler
+                      register's SI, in both modes
+electrical   open     87 pins over the 320 ps slew limit at SS, 97 at TT, 152 at
+                      FF, worst ``_120756_/A`` at 544 ps (SS)
+parasitics   fail     the root nets ``core_clk_root31958`` and
+                      ``ahb_hclk_root31959`` have partial parasitics at every
+                      corner
+corners      pass     one set of RC rules for every corner
+============ ======== ==============================================================
+
+The setup figure equals the flow's own. The parasitics failure is new: the
+freeze design passed it. The extraction writes nodes on the two clock root
+nets that the timer does not find (``STA-1652``, ``pin
+core_clk_root31958:67 not found``), and the hand-off read-back (``make
+handoff-check``) fails on the same two nets in the SPEF of each corner. Its
+cause has not been found yet.
+
 The final database by unit (``make final-picture``), with the ten SRAMs
 and the M8 and M9 supply straps:
 
@@ -139,8 +170,10 @@ Not done
 --------
 
 The hold misses (worst -10.5 ps at FF, on scan inputs) and the slew
-misses stay, since the ECO inserts no cells. The sign-off command did not
-run with every group on this database in this run. No detailed-route
+misses stay, since the ECO inserts no cells. The sign-off command ran only
+its timing group on this database, and that run was stopped before its
+clock checks ended. The hand-off views were rebuilt from this database
+(``make handoff``), and their read-back failed on the parasitics as above. No detailed-route
 violation bins by place were made, although the router now wrote its
 report after each iteration (``drt_drc.rpt-1.rpt`` to ``-5.rpt``). After
 these runs the extraction read-back moved into ``flow/extraction.tcl``

@@ -77,8 +77,8 @@ simulation.
 | Trigger-to-prefetch latency | at most 8 cycles | 8 | testbench `latency`, `5f894c0` |
 | Core clock at SS with 5% OCV, placed, current RTL | 909 ps, within 45 ps at placement | WNS -14.4 ps, one failing endpoint, ideal clocks | `runs/route-dr24.rst`, `dfb5959` |
 | Core clock at SS, current RTL after the tree and global route | no negative slack | -53.4 ps after the tree, -131.7 ps (TNS -80.3 ns) after global route, in the filter compare and the line selection (open) | `runs/route-dr24.rst`, `dfb5959` |
-| Core clock at SS, current RTL routed, flow's extraction | no negative slack | -178.9 ps (TNS -71.45 ns) after the route, -66.7 ps (TNS -7.03 ns) after the ECO's threshold swaps (open) | `runs/route-eco-dr24.rst`, flow of `da12204` |
-| Hold, current RTL routed, flow's extraction | no negative slack | -1.7 ps at SS, -5.4 ps at TT, -10.5 ps at FF (open) | `runs/route-eco-dr24.rst`, `da12204` |
+| Core clock at SS, current RTL routed | no negative slack | -178.9 ps (TNS -71.45 ns) after the route, -66.7 ps (TNS -7.03 ns, 422 endpoints) after the ECO's threshold swaps, the flow's and sign-off's timing group alike (open) | `runs/route-eco-dr24.rst`, flow of `da12204` |
+| Hold, current RTL routed | no negative slack | -1.7 ps at SS, -4.2 ps at TT, -9.8 ps at FF from `scan_in[9]`, sign-off's timing group (open) | `runs/route-eco-dr24.rst`, `da12204` |
 | Setup at SS, routed, both modes | no negative slack | -187.0 ps in func, 3,647 of 27,941 endpoints; shift +519.8 ps (open) | `runs/signoff-routed.rst`, freeze design, `a68ee8f` |
 | Hold, routed, every corner | no negative slack | -6.4 ps at SS, -0.1 ps at FF, one and two endpoints (open) | `runs/signoff-routed.rst`, `a68ee8f` |
 | Detailed routing | no violations | current RTL: 0 router violations, no antenna violation (3 h 12 min on twelve threads, peak 45.8 GB); freeze design: 0 router and 0 DRC violations | `runs/route-eco-dr24.rst`, `c9d211c`; `runs/signoff-routed.rst`, `a68ee8f` |
@@ -120,8 +120,12 @@ Open (what the sign-off command judges as a miss is listed in
   selection's offers gained nothing at placement
   (`runs/placement-selection.rst`). The tree's balancing needs a last
   measured pass after legalization (`runs/clock-tree-leaf-balancing.rst`).
-- The sign-off command has not run on the routed current RTL, so its
-  verdicts are those of the freeze design. The ECO inserts no cells: a
+- The sign-off command has run only its timing group on the routed current
+  RTL (setup -66.7 ps at SS, hold -9.8 ps at FF, 87 to 152 pins over the
+  slew limit). Its parasitics check fails there: the root nets of both
+  clocks are partly annotated, and the hand-off read-back fails on the same
+  two nets (`runs/route-eco-dr24.rst`). The other verdicts are those of the
+  freeze design. The ECO inserts no cells: a
   version with slew and hold buffers sent the router over the whole block
   (2.2 million violations counted at 40% of its first iteration, memory
   past 47 GB), and the extraction drops the router's patches from its
