@@ -166,6 +166,24 @@ and the M8 and M9 supply straps:
 .. image:: route-eco-dr24.png
    :width: 640
 
+Workload activity
+-----------------
+
+``make activity`` ran on the current RTL (the ``workload`` run with the
+counters of ``tb/activity_probe.sv``), 1,000 records and 2,000 prefetches
+per 1,000 cycles:
+
+============================== ==================== ====================
+Share of core cycles           Whole run (7,443)    Steady window (4,096)
+============================== ==================== ====================
+a record written               91.9%                100%
+both ports issue a prefetch    84.9%                100%
+all 12 contexts busy           19.6%                27.6%
+history bank accessed          31.4 to 39.4%        36.0 to 46.4%
+index accessed                 95.4%                100%
+window table accessed          80.1%                99.8%
+============================== ==================== ====================
+
 Not done
 --------
 
