@@ -10,6 +10,7 @@ read_constraints $sdc_file
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+separate_instance_names
 
 # Timing on the extracted routes
 # The extraction drops the router's patches from this session's database,
@@ -55,16 +56,18 @@ set clock_names {^(clkbuf|clkload|clock_delay|sram_clock_buffer|delaybuf|core_cl
 # Every combinational cell on a path at SS with less than 5 ps of slack goes
 # to SLVT, worst path first, while SLVT stays within 24% of the standard
 # cells (the limit is 25%). Each round times the block again, since paths
-# that met before can then lead. OpenROAD's own vt_swap sequence changed
-# one cell a step, about 16 a minute on this design, and had not ended
-# after 32 minutes.
+# that met before can then lead. Five paths an endpoint are taken a round:
+# with one, each round only uncovered the next path into the same
+# endpoints, and the fifth round still swapped 83 cells (run of da12204).
+# OpenROAD's own vt_swap sequence changed one cell a step, about 16 a
+# minute on this design, and had not ended after 32 minutes.
 proc swap_setup_paths {max_share} {
   lassign [standard_cell_counts] cells slvt
   set budget [expr {int($max_share * $cells) - $slvt}]
 
   set targets {}
   foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max 5 -sort_by_slack] {
+      -endpoint_path_count 5 -slack_max 5 -sort_by_slack] {
     foreach pin [[$end path] pins] {
       set inst [$pin instance]
       set name [get_full_name $inst]
@@ -91,7 +94,7 @@ proc swap_setup_paths {max_share} {
 }
 
 hold_test_pins
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   set count [swap_setup_paths 0.24]
   puts "Setup swaps, round $round: $count cells"
   if {$count == 0} {

@@ -1,10 +1,12 @@
 # Threshold swaps of the ECO, made on the routed database
 
 source flow/common.tcl
+source flow/extraction.tcl
 
 read_db $build/5_route.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
+separate_instance_names
 
 set channel [open $build/5_eco_swaps.txt]
 set count 0

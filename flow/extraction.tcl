@@ -14,3 +14,27 @@ proc read_extraction {spef} {
   set ::clock_tree_built 1
   read_constraints $sdc_file
 }
+
+# Instance names
+# A SPEF node is named net:index and a pin instance:pin, so an instance that
+# has the name of a net makes that net's nodes read as pins of the instance,
+# and the net is left partly annotated. insert_buffer numbers its buffer and
+# its net alike, which gave the tree's root buffers the names of their output
+# nets. Such instances get the suffix _cell before the routes are extracted.
+proc separate_instance_names {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] == "NULL"} {
+      continue
+    }
+    set new ${name}_cell
+    if {[$block findInst $new] != "NULL" || [$block findNet $new] != "NULL" || ![$inst rename $new]} {
+      error "instance $name shares its name with a net and cannot be renamed to $new"
+    }
+    puts "Instance $name renamed $new: a net has its name"
+    incr renamed
+  }
+  return $renamed
+}
