@@ -13,8 +13,9 @@ Straps
 Straps come in VSS and VDD pairs, and the pitch runs from one pair to the
 next. Offsets count from the core edge, except on M8 and M9, where they count
 from the die edge. The counts are the supply shapes of each net in the final
-database of the routed freeze design (``a68ee8f``), as ``make handoff`` lists
-them in ``build/handoff/work/views.log``.
+database of the routed current RTL (``d57a68e``), as ``make handoff`` lists
+them in ``build/handoff/work/views.log``. The routed freeze design had the
+same counts.
 
 ===== ========== ========== ================ ========== ========== ==============================
 Layer Width (um) Pitch (um) Offset (um)      VSS shapes VDD shapes Role
@@ -79,23 +80,22 @@ At 1.25 times we hold each SRAM at exactly its stated power. ``make ir-maps``
 scales the sign-off run's drop, solves the drop of the SRAMs' share beyond
 their stated power (4.04 mW in all) on the same grid and sources
 (``scripts/ir_sram.tcl``), and takes it off node by node. The figures come
-from the sign-off run on the routed freeze design (``runs/signoff-routed.rst``)
-and from ``make ir-maps`` on its voltage files.
+from the sign-off run on the routed current RTL (``runs/signoff-routed-dr24.rst``,
+commit ``d57a68e``) and from ``make ir-maps`` on its voltage files.
 
 ==== ================== ============== ============ =============================
-Rail Workload (61.2 mW) 1.25 times     Margin to 3% Worst node at 1.25 times (um)
+Rail Workload (64.7 mW) 1.25 times     Margin to 3% Worst node at 1.25 times (um)
 ==== ================== ============== ============ =============================
-VDD  5.19 mV, 0.74%     6.40 mV, 0.91% 2.09 points  (193.9, 96.4)
-VSS  5.15 mV, 0.74%     6.22 mV, 0.89% 2.11 points  (228.7, 84.8)
+VDD  5.19 mV, 0.74%     6.40 mV, 0.91% 2.09 points  (195.6, 93.7)
+VSS  6.20 mV, 0.89%     7.72 mV, 1.10% 1.90 points  (251.9, 97.2)
 ==== ================== ============== ============ =============================
 
-The worst VDD node is the supply pin of the buffer ``place31231`` and the
-worst VSS node that of the clock buffer ``clkbuf_6_59__f_core_clk_regs``,
-both in the east half of the block. The maps ``runs/ir-map-vdd.png`` and
-``runs/ir-map-vss.png`` show the worst drop in each 1.6 um square on a scale
-from 0 to 3%, mark the worst node with a cross and give the figures above.
-With the SRAMs scaled like the rest, as the maps had them before, the drop
-reads 6.49 mV (VDD) and 6.43 mV (VSS).
+The worst VDD node is the supply pin of the clock buffer
+``clkbuf_leaf_265_core_clk_regs`` and the worst VSS node that of the filler
+``FILLER_352_4603`` at the east edge, both in the east half of the block.
+The maps ``runs/ir-map-vdd.png`` and ``runs/ir-map-vss.png`` show the worst
+drop in each 1.6 um square on a scale from 0 to 3%, mark the worst node with
+a cross and give the figures above.
 
 The drop is measured from the bump pads, which the analysis takes as ideal,
 so it covers the block's grid from M9 down to the cell rails. The bumps, the
@@ -105,12 +105,12 @@ Why the straps stay as sized
 ----------------------------
 
 The grid was sized once for margin, and we keep it. At 1.25 times the
-workload's power the worst rail drops 0.91%, so more than two thirds of the
+workload's power the worst rail drops 1.10%, so almost two thirds of the
 3% limit is left, and the grid is not what limits the block. The M8 and M9
 straps are set by the bumps rather than by current, since every 16 um pad
 must hold a whole strap of its own net wherever the 50 um bump map falls on
 the block, and that fixes 1.6 um straps on a 4 um net pitch. M8 and M9 carry
 no signal, so narrower straps there would free nothing. The M5 and M6 straps
-take tracks from the signals, but the freeze design routed without
-violations with them, so thinning them would gain nothing that the block
+take tracks from the signals, but the freeze design and the current RTL routed
+without violations with them, so thinning them would gain nothing that the block
 needs and would give up margin that the levels above may want.

@@ -53,22 +53,21 @@ Changes since the freeze, each with its report:
   The current RTL is therefore that of `dfb5959`.
 
 The current RTL (that of `dfb5959`) is routed without violations and taken
-through the ECO and the final stage (`runs/route-eco-dr24.rst`). The
-sign-off command has run with every group only on the freeze RTL
-(`runs/signoff-routed.rst`).
+through the ECO and the final stage (`runs/route-eco-dr24.rst`), and the
+sign-off command has run with every group on that database with the flow of
+`d57a68e` (`runs/signoff-routed-dr24.rst`).
 
 ## Targets and results
 
-The design is **not signed off**. The current RTL (that of `dfb5959`) is
-routed with no violations after 3 h 12 min on twelve threads, and its ECO
-and final database are built (`runs/route-eco-dr24.rst`), but the sign-off
-command has not yet run with every group on them. The whole command has
-run on the routed freeze design in both modes at the SS, TT and FF corners
-(`runs/signoff-routed.rst`), and ended SIGNOFF OPEN: 25 checks pass,
-including routing, DRC, LVS, power and IR, and four stay open in
-`signoff/pending`: setup and hold timing, one port register's clock skew,
-slew limits and unbuffered scan ports, and the workload rate in the gate
-simulation.
+The design is **not signed off**. The figures below come from the routed
+current RTL (that of `dfb5959`) with the flow of `d57a68e`, unless a row
+names another commit. The whole sign-off command ran on that database in
+both modes at the SS, TT and FF corners (`runs/signoff-routed-dr24.rst`):
+25 checks pass, including routing, DRC, LVS, parasitics, clocks, the gate
+simulation of the routed netlist, power and IR, and two stay open in
+`signoff/pending`, setup and hold timing and the slew limit. The run ended
+SIGNOFF FAIL only because the pending rows of the gate simulation and the
+clocks had to be removed, which they now are.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -77,18 +76,18 @@ simulation.
 | Trigger-to-prefetch latency | at most 8 cycles | 8 | testbench `latency`, `5f894c0` |
 | Core clock at SS with 5% OCV, placed, current RTL | 909 ps, within 45 ps at placement | WNS -14.4 ps, one failing endpoint, ideal clocks | `runs/route-dr24.rst`, `dfb5959` |
 | Core clock at SS, current RTL after the tree and global route | no negative slack | -53.4 ps after the tree, -131.7 ps (TNS -80.3 ns) after global route, in the filter compare and the line selection (open) | `runs/route-dr24.rst`, `dfb5959` |
-| Core clock at SS, current RTL routed | no negative slack | -178.9 ps (TNS -71.45 ns) after the route, -66.7 ps (TNS -7.03 ns, 422 endpoints) after the ECO's threshold swaps, the flow's and sign-off's timing group alike (open) | `runs/route-eco-dr24.rst`, flow of `da12204` |
-| Hold, current RTL routed | no negative slack | -1.7 ps at SS, -4.2 ps at TT, -9.8 ps at FF from `scan_in[9]`, sign-off's timing group (open) | `runs/route-eco-dr24.rst`, `da12204` |
-| Setup at SS, routed, both modes | no negative slack | -187.0 ps in func, 3,647 of 27,941 endpoints; shift +519.8 ps (open) | `runs/signoff-routed.rst`, freeze design, `a68ee8f` |
-| Hold, routed, every corner | no negative slack | -6.4 ps at SS, -0.1 ps at FF, one and two endpoints (open) | `runs/signoff-routed.rst`, `a68ee8f` |
+| Core clock at SS, current RTL routed | no negative slack | -178.9 ps (TNS -72.1 ns) after the route, -61.0 ps (TNS -7.29 ns, 420 endpoints) after the ECO's threshold swaps; most misses start at a context's `busy` register (open) | `runs/signoff-routed-dr24.rst`, `d57a68e` |
+| Hold, current RTL routed, every corner | no negative slack | -3.0 ps at SS, -6.0 ps at TT, -8.4 ps at FF (41 endpoints, from `scan_in[9]`), both modes (open) | `runs/signoff-routed-dr24.rst`, `d57a68e` |
+| Slew, current RTL routed | at most 320 ps | 125 pins over at SS, 122 at TT, 166 at FF, worst 544 ps (open) | `runs/signoff-routed-dr24.rst`, `d57a68e` |
+| Clock port skew | at most 45.5 ps (core_clk) | 30.4 ps at SS; insertion 438.0 ps, skew 83.3 ps | `runs/signoff-routed-dr24.rst`, `d57a68e` |
 | Detailed routing | no violations | current RTL: 0 router violations, no antenna violation (3 h 12 min on twelve threads, peak 45.8 GB); freeze design: 0 router and 0 DRC violations | `runs/route-eco-dr24.rst`, `c9d211c`; `runs/signoff-routed.rst`, `a68ee8f` |
 | Placed cells | about 110,000 at 12 contexts (first estimate 50,000, corrected); sign-off size check | 110,831 placed and 118,034 routed with the trees and hold buffers (`dfb5959`); 121,222 routed (freeze); size check passes at 111,928 synthesized cells (freeze) | `runs/route-dr24.rst`, `runs/route-eco-dr24.rst`, `runs/signoff-routed.rst` |
 | Outline | 1.5:1 at 52% | core 250.29 x 166.86 um, die 256.77 x 171.18 um, 51.9% at the start | `make check-final`, `runs/signoff-routed.rst` |
-| SLVT share | at most 25% | 15.4% of 118,034 standard cells after the ECO (current RTL); 10.2% of 121,222 routed (freeze) | `runs/route-eco-dr24.rst`, `da12204`; `make check-final`, `a68ee8f` |
-| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | 0.74% (5.19 mV) at the workload's 61.2 mW; 0.91% VDD and 0.89% VSS at 1.25 times with each SRAM at its stated power | `runs/signoff-routed.rst`, `runs/handoff-routed.rst`, `make ir-maps`, `a68ee8f` |
-| Hand-off views | the abstract's port timing equals the block's | within 0.01 ps at SS and FF on 1,178 figures; `core_rst_n` 27 ps pessimistic | `runs/handoff-routed.rst`, `make handoff-check`, `a68ee8f` |
-| Scan shift through every chain | every chain shifts | 16 chains of 13,551 flops on the routed netlist | `make scan-shift`, `a68ee8f` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, four open | `runs/signoff-routed.rst`, `a68ee8f` |
+| SLVT share | at most 25% | 15.7% of 118,034 standard cells after the ECO | `make check-final`, `d57a68e` |
+| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | 0.74% VDD and 0.89% VSS at the workload's 64.7 mW; 0.91% VDD and 1.10% VSS at 1.25 times with each SRAM at its stated power | `runs/signoff-routed-dr24.rst`, `make ir-maps`, `d57a68e` |
+| Hand-off views | the abstract's port timing equals the block's | within 0.01 ps at SS and FF on 1,178 figures; `core_rst_n` 27 ps pessimistic | `runs/signoff-routed-dr24.rst`, `make handoff-check`, `d57a68e` |
+| Scan shift through every chain | every chain shifts | 16 chains of 13,707 flops on the routed netlist | `make scan-shift`, `d57a68e` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the pending rows to remove; with them removed two checks stay open (slack, electrical) | `runs/signoff-routed-dr24.rst`, `d57a68e` |
 
 ## Status
 
@@ -100,51 +99,38 @@ passing with the RTL's assertions on, mutants and coverage in the test
 command; the constraints of both modes; the flow from synthesis to GDS and
 the hand-off views (`make handoff`) and their read-back, with scan stitching by location, both
 clock trees with measured balancing, hold repair at three corners, detailed routing without
-violations and fill; a full sign-off run on the routed freeze design in
-both modes; our own checks, each seen to fail on its bad inputs, and each
+violations and fill; a full sign-off run on the routed current RTL in both
+modes (`d57a68e`); our own checks, each seen to fail on its bad inputs, and each
 run on the routed design.
 
 Open (what the sign-off command judges as a miss is listed in
 `signoff/pending`):
 
-- Setup timing. On the routed current RTL setup misses by 178.9 ps at SS
-  after the route and by 66.7 ps (TNS -7.03 ns) after the ECO, which swaps
-  7,039 cells on paths within 5 ps of failing to SLVT in five rounds
-  (`runs/route-eco-dr24.rst`). After global route the worst path is the
-  filter compare, through a lane line's buffer tree and five OR levels of
-  small cells, and the largest class (882 endpoints, -31.0 ns) is the line
-  selection's takes into every context's buffers (`runs/route-dr24.rst`).
-  The same swaps took the global-route database from -119.9 to -17.4 ps on
-  placement parasitics in 13 s, so they belong in the global-route stage
-  as well, which has not been run yet. A trial that registers the
-  selection's offers gained nothing at placement
-  (`runs/placement-selection.rst`). The tree's balancing needs a last
-  measured pass after legalization (`runs/clock-tree-leaf-balancing.rst`).
-- The sign-off command has run only its timing group on the routed current
-  RTL (setup -66.7 ps at SS, hold -9.8 ps at FF, 87 to 152 pins over the
-  slew limit). Its parasitics check fails there: the root nets of both
-  clocks are partly annotated, and the hand-off read-back fails on the same
-  two nets (`runs/route-eco-dr24.rst`). The other verdicts are those of the
-  freeze design. The ECO inserts no cells: a
-  version with slew and hold buffers sent the router over the whole block
-  (2.2 million violations counted at 40% of its first iteration, memory
-  past 47 GB), and the extraction drops the router's patches from its
-  session, so a routing ECO needs its timing from a session of its own.
-- Hold, slew and skew. On the routed current RTL the flow's extraction
-  gives hold at -1.7 ps at SS, -5.4 ps at TT and -10.5 ps at FF, and 163
-  pins over the slew limit at the three corners together, up to 553 ps.
-  On the routed freeze design the sign-off command found hold at -6.4 ps,
-  one port register's clock skew at 53.8 ps against 45.5 ps, 76 pins over
-  the slew limit at SS and four scan ports that meet logic unbuffered. The
-  flow now ends every scan chain on an ungated register, buffers every scan
-  port, repairs slew with a 20% margin and hold at SS, TT and FF before the
-  route.
+- Setup timing. On the routed current RTL setup misses by 61.0 ps at SS
+  (TNS -7.29 ns, 420 endpoints) after the ECO, which swaps 7,467 cells on
+  paths within 5 ps of failing to SLVT in eight rounds
+  (`runs/signoff-routed-dr24.rst`). Most misses start at a context's `busy`
+  register behind its clock gate, which launches up to 75 ps after the free
+  registers that capture the selection, so the tree's balancing of gated
+  against free branches is the main fix left; the filter compare is down to
+  two endpoints at -49.9 ps and the history read to 11 at -49.3 ps. The
+  branch `next2` takes the swaps into the global-route stage and gives the
+  filter its own copies of the lane lines; it has not been routed.
+- Hold and slew. Sign-off finds hold at -3.0 ps at SS, -6.0 ps at TT and
+  -8.4 ps at FF (41 endpoints, from `scan_in[9]`), and 125 to 166 pins over
+  the slew limit, on a few long or wide nets whose routed wires the repairs
+  before the route underestimated. The ECO swaps thresholds only. A routing
+  ECO with slew and hold buffers in a session of its own (branch
+  `eco-route`) brought the flow's FF hold to +8.0 ps before routing, but the
+  router stopped on a pin without an access point (DRT-1231) and needed
+  about 40 GB, so it is not in the flow.
 - The prefetch rate has little margin (DR-24, fixed in the scheduler at
   `dfb5959`). Seeds 1 to 10 and the gate simulation's random starts give
   2,000 prefetches per 1,000 cycles with no idle port cycle, but ten of
   seeds 1 to 400 give 1,997 or 1,999, and random starts 5 and 15 of 1 to
-  20 give 1,999 (`runs/workload-idle-reasons.rst`). The routed netlist of
-  this RTL has not been simulated yet.
+  20 give 1,999 (`runs/workload-idle-reasons.rst`). The sign-off gate
+  simulation passes every run on the routed netlist of this RTL from three
+  random starts and all ones.
 - Two mutants survive the sign-off command's bench because no port can show
   them (`doc/plan.rst`, Testbench): an ASID bit inverted at ingress (4 in
   the current draw) and a context's clock-gate enable stuck at 1 (109),
