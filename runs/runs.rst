@@ -39,6 +39,7 @@ Run                                Contexts  Stage        WNS (ps)  TNS (ns)   H
 ``global-route-chains-by-leaf``    12        global route -132.3    -53.05     5.0   0        \-     116,215    16,246
 ``route-dr24``                     12        global route -131.7    -80.32     -2.3  0        \-     118,034    16,367
 ``route-eco-dr24``                 12        detailed     -178.9    -71.45     -10.5 \-       0      118,034    16,367
+``signoff-routed-dr24``            12        detailed     -61.0     -7.29      -8.4  \-       0      118,034    16,367
 ================================== ========= ============ ========= ========== ===== ======== ====== ========== ============
 
 The records:
@@ -95,3 +96,7 @@ The records:
   the first iteration.
 - ``route-eco-dr24.rst``: the detailed route of the DR-24 RTL without
   violations, the ECO by threshold swaps and the final database.
+- ``signoff-routed-dr24.rst``: the ECO with the root buffers renamed and
+  eight rounds, the sign-off command with every group on that database,
+  the own checks, the IR maps and the power by group, and a routing ECO
+  that was tried and not kept.

@@ -160,8 +160,15 @@ Own checks
 ----------
 
 ``check-final``, ``scan-shift`` (16 chains of 13,707 flops), ``four-state``,
-``ir-maps`` and ``power-groups`` pass, and each ``-bad`` target fails its
-spoilt inputs as it should.
+``ir-maps``, ``power-groups``, ``handoff`` and ``handoff-check`` pass, and
+each ``-bad`` target fails its spoilt inputs as it should. The hand-off
+read-back now passes the SPEF of each corner (1,568 drivers without
+parasitics, none of them with loads, none partly annotated), and the
+abstract in a small top agrees with the block on all 1,178 port figures at
+SS and FF within 0.01 ps, but for ``core_rst_n``, 27 ps pessimistic as
+before. The clock script on the delivered netlist gives ``core_clk`` an
+insertion of 438.0 ps and a skew of 83.3 ps at SS (397.2 to 480.5 ps), and
+``ahb_hclk`` 184.8 ps and 7.1 ps.
 
 Static drop at 1.25 times the workload's power, with each SRAM at exactly
 its stated power (``make ir-maps``):
