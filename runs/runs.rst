@@ -40,6 +40,8 @@ Run                                Contexts  Stage        WNS (ps)  TNS (ns)   H
 ``route-dr24``                     12        global route -131.7    -80.32     -2.3  0        \-     118,034    16,367
 ``route-eco-dr24``                 12        detailed     -178.9    -71.45     -10.5 \-       0      118,034    16,367
 ``signoff-routed-dr24``            12        detailed     -61.0     -7.29      -8.4  \-       0      118,034    16,367
+``clock-tree-lane-copies``         12        clock tree   -73.8     -43.67     9.3   \-       \-     120,700    16,776
+``clock-tree-slvt-copies``         12        clock tree   -51.9     -22.62     9.8   \-       \-     120,124    16,727
 ================================== ========= ============ ========= ========== ===== ======== ====== ========== ============
 
 The records:
@@ -100,3 +102,6 @@ The records:
   eight rounds, the sign-off command with every group on that database,
   the own checks, the IR maps and the power by group, and a routing ECO
   that was tried and not kept.
+- ``clock-tree-slvt-buffers.rst``: clock arrivals per gate on the routed
+  database, the filter's lane line copies and SLVT clock buffers judged
+  after the tree, and the threshold swaps moved to the tree stage.

@@ -113,9 +113,14 @@ Open (what the sign-off command judges as a miss is listed in
   register behind its clock gate, which launches up to 75 ps after the free
   registers that capture the selection, so the tree's balancing of gated
   against free branches is the main fix left; the filter compare is down to
-  two endpoints at -49.9 ps and the history read to 11 at -49.3 ps. The
-  branch `next2` takes the swaps into the global-route stage and gives the
-  filter its own copies of the lane lines; it has not been routed.
+  two endpoints at -49.9 ps and the history read to 11 at -49.3 ps. Per
+  gate, the context branches' means spread over 36 ps and each context's
+  registers over 35 to 55 ps more. SLVT clock buffers cut the insertion by
+  81 ps after the tree and gained 22 ps of WNS there, and threshold swaps
+  right after the tree's repair took its TNS from -13.2 to -0.28 ns
+  (branch `next4`, `runs/clock-tree-slvt-buffers.rst`); that flow has not
+  been routed. Filter copies of the lane lines made the tree stage's TNS
+  worse and are not taken.
 - Hold and slew. Sign-off finds hold at -3.0 ps at SS, -6.0 ps at TT and
   -8.4 ps at FF (41 endpoints, from `scan_in[9]`), and 125 to 166 pins over
   the slew limit, on a few long or wide nets whose routed wires the repairs
