@@ -193,3 +193,74 @@ proc summary_lines {} {
   }
   return $lines
 }
+
+# Threshold swaps
+# The L, R and SL flavours of a cell differ only in their implants, so a
+# swap keeps every footprint and wire. Each swap is listed in ::swaps.
+set swaps {}
+
+proc swap_cell {name target} {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]
+  lappend ::swaps [list $name $target]
+}
+
+proc standard_cell_counts {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_* $master]} {
+      incr cells
+      if {[string match *_SL $master]} {
+        incr slvt
+      }
+    }
+  }
+  return [list $cells $slvt]
+}
+
+# Cells of the clock trees keep their flavour, since a path's pins include
+# its launching clock's branch and a swap there would move the arrivals.
+# They are known by the names that the tree stage gives them.
+set clock_names {^(clkbuf|clkload|clock_delay|sram_clock_buffer|delaybuf|core_clk|ahb_hclk)}
+
+# Setup by threshold swaps
+# Every combinational cell on a path at SS with less than 5 ps of slack goes
+# to SLVT, worst path first, while SLVT stays within the given share of the
+# standard cells (the limit is 25%). Each round times the block again, since paths
+# that met before can then lead. Five paths an endpoint are taken a round:
+# with one, each round only uncovered the next path into the same
+# endpoints, and the fifth round still swapped 83 cells (run of da12204).
+# OpenROAD's own vt_swap sequence changed one cell a step, about 16 a
+# minute on this design, and had not ended after 32 minutes.
+proc swap_setup_paths {max_share} {
+  lassign [standard_cell_counts] cells slvt
+  set budget [expr {int($max_share * $cells) - $slvt}]
+
+  set targets {}
+  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+      -endpoint_path_count 5 -slack_max 5 -sort_by_slack] {
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      set name [get_full_name $inst]
+      set cell [get_property $inst ref_name]
+      if {[dict exists $targets $name] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $cell -> stem]} {
+        continue
+      }
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $cell] || [regexp $::clock_names $name]} {
+        continue
+      }
+      dict set targets $name ${stem}SL
+    }
+  }
+
+  set swapped 0
+  dict for {name target} $targets {
+    if {$swapped >= $budget} {
+      break
+    }
+    swap_cell $name $target
+    incr swapped
+  }
+  return $swapped
+}

@@ -117,11 +117,11 @@ foreach inst [sram_instances] {
 }
 set corridor_end [list [expr {[$core_pin xCenter] / double($dbu)}] [expr {$south_bank_top / double($dbu) + 1.5}]]
 insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net core_clk -location $corridor_end \
-  -buffer_name core_clk_root -net_name core_clk_root
+  -buffer_name core_clk_root_buffer -net_name core_clk_root
 set ahb_pin [[$block findBTerm ahb_hclk] getBBox]
 set ahb_corner [list [expr {[$ahb_pin xCenter] / double($dbu)}] [expr {[$core yMax] / double($dbu) - 0.5}]]
 insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net ahb_hclk -location $ahb_corner \
-  -buffer_name ahb_hclk_root -net_name ahb_hclk_root
+  -buffer_name ahb_hclk_root_buffer -net_name ahb_hclk_root
 
 # Propagated clocks
 # The port budgets count from the mean clock arrival at the registers, so
