@@ -30,9 +30,12 @@ foreach inst [sram_instances] {
 }
 
 # Trees
+# The tree's buffers are SLVT. At SS they are about 15% faster than LVT
+# (BUFx12 into 46 fF: 37.0 against 43.7 ps), which shortens the insertion
+# and with it the share of each path that the 5% OCV takes.
 set start [clock seconds]
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -balance_levels -repair_clock_nets
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -root_buf BUFx12_ASAP7_75t_SL -sink_clustering_enable -balance_levels -repair_clock_nets
 puts "Clock tree synthesis: [expr {[clock seconds] - $start}] s"
 
 # Leaf nets below a tree net, through buffers but not through clock gates
@@ -116,11 +119,11 @@ foreach inst [sram_instances] {
   }
 }
 set corridor_end [list [expr {[$core_pin xCenter] / double($dbu)}] [expr {$south_bank_top / double($dbu) + 1.5}]]
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net core_clk -location $corridor_end \
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net core_clk -location $corridor_end \
   -buffer_name core_clk_root_buffer -net_name core_clk_root
 set ahb_pin [[$block findBTerm ahb_hclk] getBBox]
 set ahb_corner [list [expr {[$ahb_pin xCenter] / double($dbu)}] [expr {[$core yMax] / double($dbu) - 0.5}]]
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net ahb_hclk -location $ahb_corner \
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net ahb_hclk -location $ahb_corner \
   -buffer_name ahb_hclk_root_buffer -net_name ahb_hclk_root
 
 # Propagated clocks
@@ -141,8 +144,8 @@ read_constraints $sdc_file
 # trunk to the mean of the gated registers, then each gate to the free
 # registers' mean. A buffer is added or taken out for every whole step of
 # about one buffer's delay.
-set delay_master [$db findMaster BUFx12_ASAP7_75t_L]
-set delay_step 25.0
+set delay_master [$db findMaster BUFx12_ASAP7_75t_SL]
+set delay_step 21.5
 set delay_index 0
 
 proc mean {values} {
@@ -285,8 +288,8 @@ puts $balance_line
 # nearest to it whose arrival, with the buffer's delay, comes closest to the
 # registers' mean plus the SRAM's offset in the plan. Nets more than 60 um
 # away are not considered.
-set sram_master [$db findMaster BUFx8_ASAP7_75t_L]
-set sram_buffer_delay 45.0
+set sram_master [$db findMaster BUFx8_ASAP7_75t_SL]
+set sram_buffer_delay 38.0
 set sram_reach [expr {60 * $dbu}]
 set sram_offsets {fakeram_256x64 0.0 fakeram_256x128 0.0 fakeram7_256x32 0.0}
 
