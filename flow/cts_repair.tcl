@@ -47,6 +47,25 @@ set start [clock seconds]
 repair_timing -setup -repair_tns 0 -max_passes 20 -skip_last_gasp
 puts "Setup repair: [expr {[clock seconds] - $start}] s"
 
+# Setup by threshold swaps
+# The swaps keep every footprint. SLVT stays within 22% here, so that the
+# ECO keeps two points for the routed database. The estimate is made again
+# after each round: one trial read -25.6 ps right after the swaps and
+# -52.3 ps once the estimate was made again. In the global-route stage the
+# estimate after the swaps stopped with EST-0104 (inconsistent parasitics).
+set start [clock seconds]
+for {set round 0} {$round < 8} {incr round} {
+  set count [swap_setup_paths 0.22]
+  estimate_parasitics -placement
+  puts "Setup swaps, round $round: $count cells"
+  if {$count == 0} {
+    break
+  }
+}
+puts "Setup swaps: [llength $swaps] cells, [expr {[clock seconds] - $start}] s"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
 # Hold misses by kind of endpoint, before the repair: scan inputs, SRAM
 # pins and functional data inputs
 proc hold_miss_kinds {} {

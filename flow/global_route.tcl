@@ -69,27 +69,6 @@ detailed_placement
 optimize_mirroring
 global_route -end_incremental -congestion_report_file $congestion
 
-# Setup by threshold swaps
-# The tree stage's bounded repair leaves the block short of setup, and the
-# swaps keep every footprint and route. SLVT stays within 22% here, so that
-# the ECO keeps two points for the routed database.
-# The estimate afterwards stopped with EST-0104 (inconsistent parasitics)
-# when the swaps were made outside an incremental route.
-estimate_parasitics -global_routing
-hold_test_pins
-set start [clock seconds]
-global_route -start_incremental
-for {set round 0} {$round < 8} {incr round} {
-  set count [swap_setup_paths 0.22]
-  puts "Setup swaps, round $round: $count cells"
-  if {$count == 0} {
-    break
-  }
-}
-global_route -end_incremental -congestion_report_file $congestion
-puts "Setup swaps: [llength $swaps] cells, [expr {[clock seconds] - $start}] s"
-report_worst_slack -max -digits 1
-
 # Hold
 # A margin of 5 ps here left -9.8 ps at FF after the detailed route (scan_in[9]
 # to a scheduler register's scan input), so the margin is 15 ps.
