@@ -30,9 +30,12 @@ foreach inst [sram_instances] {
 }
 
 # Trees
+# The tree's buffers are SLVT. At SS they are about 15% faster than LVT
+# (BUFx12 into 46 fF: 37.0 against 43.7 ps), which shortens the insertion
+# and with it the share of each path that the 5% OCV takes.
 set start [clock seconds]
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -balance_levels -repair_clock_nets
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -root_buf BUFx12_ASAP7_75t_SL -sink_clustering_enable -balance_levels -repair_clock_nets
 puts "Clock tree synthesis: [expr {[clock seconds] - $start}] s"
 
 # Leaf nets below a tree net, through buffers but not through clock gates
@@ -116,12 +119,12 @@ foreach inst [sram_instances] {
   }
 }
 set corridor_end [list [expr {[$core_pin xCenter] / double($dbu)}] [expr {$south_bank_top / double($dbu) + 1.5}]]
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net core_clk -location $corridor_end \
-  -buffer_name core_clk_root -net_name core_clk_root
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net core_clk -location $corridor_end \
+  -buffer_name core_clk_root_buffer -net_name core_clk_root
 set ahb_pin [[$block findBTerm ahb_hclk] getBBox]
 set ahb_corner [list [expr {[$ahb_pin xCenter] / double($dbu)}] [expr {[$core yMax] / double($dbu) - 0.5}]]
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net ahb_hclk -location $ahb_corner \
-  -buffer_name ahb_hclk_root -net_name ahb_hclk_root
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net ahb_hclk -location $ahb_corner \
+  -buffer_name ahb_hclk_root_buffer -net_name ahb_hclk_root
 
 # Propagated clocks
 # The port budgets count from the mean clock arrival at the registers, so
@@ -141,8 +144,8 @@ read_constraints $sdc_file
 # trunk to the mean of the gated registers, then each gate to the free
 # registers' mean. A buffer is added or taken out for every whole step of
 # about one buffer's delay.
-set delay_master [$db findMaster BUFx12_ASAP7_75t_L]
-set delay_step 25.0
+set delay_master [$db findMaster BUFx12_ASAP7_75t_SL]
+set delay_step 21.5
 set delay_index 0
 
 proc mean {values} {
@@ -285,8 +288,8 @@ puts $balance_line
 # nearest to it whose arrival, with the buffer's delay, comes closest to the
 # registers' mean plus the SRAM's offset in the plan. Nets more than 60 um
 # away are not considered.
-set sram_master [$db findMaster BUFx8_ASAP7_75t_L]
-set sram_buffer_delay 45.0
+set sram_master [$db findMaster BUFx8_ASAP7_75t_SL]
+set sram_buffer_delay 38.0
 set sram_reach [expr {60 * $dbu}]
 set sram_offsets {fakeram_256x64 0.0 fakeram_256x128 0.0 fakeram7_256x32 0.0}
 
@@ -349,93 +352,12 @@ optimize_mirroring
 
 source flow/scan_restitch.tcl
 
-# The tree changed since the constraints were read for the port budgets.
-estimate_parasitics -placement
-read_constraints $sdc_file
-
-report_clocks $reports/cts_tree.rpt
-
-# Electrical repair
-# As at placement, the test pins are free for the electrical and the hold
-# repair.
-free_test_pins
-set start [clock seconds]
-repair_design -slew_margin 20 -cap_margin 20
-puts "Electrical repair: [expr {[clock seconds] - $start}] s"
-hold_test_pins
-
-# Setup repair
-# Bounded to the worst endpoint of each of 20 passes and without the
-# last-gasp phase. With a tenth of the failing endpoints in each pass and
-# three corners loaded, the repair ran for over 50 minutes without ending.
-set start [clock seconds]
-repair_timing -setup -repair_tns 0 -max_passes 20 -skip_last_gasp
-puts "Setup repair: [expr {[clock seconds] - $start}] s"
-
-# Hold misses by kind of endpoint, before the repair: scan inputs, SRAM
-# pins and functional data inputs
-proc hold_miss_kinds {} {
-  set kinds [dict create scan 0 sram 0 data 0]
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    set cell [get_cells -of_objects $pin]
-    if {[string match fakeram* [get_property $cell ref_name]]} {
-      dict incr kinds sram
-    } elseif {[get_property $pin lib_pin_name] == "SI"} {
-      dict incr kinds scan
-    } else {
-      dict incr kinds data
-    }
-  }
-  return $kinds
+# The repairs run in a session of their own (flow/cts_repair.tcl). In this
+# one, repair_design stopped with ORD-2018 on a pin of a cell that the
+# balancing or the chain order had removed through the database.
+set channel [open $build/4_cts_tree.txt w]
+foreach line [list "Stray registers moved to a leaf: $strays" $balance_line $restitch_line] {
+  puts $channel $line
 }
-
-free_test_pins
-set hold_kinds [hold_miss_kinds]
-hold_test_pins
-puts "Hold misses before repair: $hold_kinds"
-
-# Hold repair
-# The fakeram inputs need 50 ps of hold at every corner. The repair aims
-# 10 ps past zero, because the global route's parasitics took about 9 ps of
-# fast-corner hold back in this block.
-free_test_pins
-set start [clock seconds]
-repair_timing -hold -hold_margin 10
-puts "Hold repair: [expr {[clock seconds] - $start}] s"
-hold_test_pins
-
-# Legalization
-if {[catch {detailed_placement} message]} {
-  write_db $build/4_cts_failed.odb
-  error $message
-}
-optimize_mirroring
-check_placement -verbose
-
-connect_supplies
-check_supplies
-check_macros
-check_constraints cts
-
-# Reports
-estimate_parasitics -placement
-report_clocks $reports/cts_clock.rpt
-
-set timing $reports/cts_timing.rpt
-report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout input_pins} -digits 1 > $timing
-report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout input_pins} -digits 1 >> $timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-
-set summary [open $reports/cts.rpt w]
-foreach line [concat [list "Stray registers moved to a leaf: $strays" $balance_line $restitch_line \
-    "Hold misses before repair: $hold_kinds"] \
-    [summary_lines] [clock_group_lines]] {
-  puts $line
-  puts $summary $line
-}
-close $summary
-
-write_db $build/4_cts.odb
+close $channel
+write_db $build/4_cts_tree.odb

@@ -69,10 +69,13 @@ detailed_placement
 optimize_mirroring
 global_route -end_incremental -congestion_report_file $congestion
 
+# Hold
+# A margin of 5 ps here left -9.8 ps at FF after the detailed route (scan_in[9]
+# to a scheduler register's scan input), so the margin is 15 ps.
 estimate_parasitics -global_routing
 free_test_pins
 set start [clock seconds]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 puts "Hold repair: [expr {[clock seconds] - $start}] s"
 hold_test_pins
 global_route -start_incremental
