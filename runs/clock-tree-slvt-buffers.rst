@@ -45,8 +45,9 @@ The changes
 - ``next4`` (``cd9fc7c``): the current RTL with the flow of ``next3`` and the
   setup swaps after the tree's bounded repair.
 
-In ``runs.rst`` the rows ``clock-tree-lane-copies`` and
-``clock-tree-slvt-copies`` are ``next2`` and ``next3``.
+In ``runs.rst`` the rows ``clock-tree-lane-copies``,
+``clock-tree-slvt-copies`` and ``clock-tree-slvt-swaps`` are ``next2``,
+``next3`` and ``next4``.
 
 At SS a BUFx12 drives 46 fF in 37.0 ps as SLVT and in 43.7 ps as LVT
 (the kit's Liberty), about 15% faster.
@@ -54,19 +55,20 @@ At SS a BUFx12 drives 46 fF in 37.0 ps as SLVT and in 43.7 ps as LVT
 Results after the tree
 ----------------------
 
-================================= =============== ============== ==============
-Figure                            current flow    ``next2``      ``next3``
-================================= =============== ============== ==============
-Setup WNS (ps)                    -53.4           -73.8          -51.9
-Setup TNS (ns)                    -13.17          -43.67         -22.62
-core_clk registers, mean (ps)     476.1           467.5          386.2
-core_clk registers, spread (ps)   73.4            73.1           74.6
-contexts, spread (ps)             61.7            52.3           50.4
-SRAM clock pins (ps)              504.0 to 509.6  487.4 to 506.7 406.8 to 415.7
-Hold buffers                      3,114           3,050          2,559
-SLVT share                        9.4%            11.0%          13.4%
-Standard cells                    117,701         120,700        120,124
-================================= =============== ============== ==============
+================================= ============== ============== ============== ==============
+Figure                            current flow   ``next2``      ``next3``      ``next4``
+================================= ============== ============== ============== ==============
+Setup WNS (ps)                    -53.4          -73.8          -51.9          -45.2
+Setup TNS (ns)                    -13.17         -43.67         -22.62         -0.28
+core_clk registers, mean (ps)     476.1          467.5          386.2          412.0
+core_clk registers, spread (ps)   73.4           73.1           74.6           81.2
+contexts, spread (ps)             61.7           52.3           50.4           48.9
+SRAM clock pins (ps)              504.0 to 509.6 487.4 to 506.7 406.8 to 415.7 404.1 to 438.1
+Hold buffers                      3,114          3,050          2,559          2,598
+Hold WNS, worst corner (ps)       +9.4           +9.3           +9.8           +9.6
+SLVT share                        9.4%           11.0%          13.4%          14.0%
+Standard cells                    117,701        120,700        120,124        117,100
+================================= ============== ============== ============== ==============
 
 The SLVT tree takes 81 ps off the insertion (386 against 467 ps), needs 491
 fewer hold buffers and gains 22 ps of WNS and 21 ns of TNS on the same RTL.
@@ -81,6 +83,15 @@ without copies. As in ``placement-lane-copies.rst``, the extra loads and the
 wider filter stretch the selection logic. The copies are therefore not
 taken into the current RTL, and ``next4`` combines the SLVT tree with the
 RTL without them.
+
+In ``next4`` the swaps after the tree's bounded repair changed 2,263 cells
+in seven rounds (1,990, 171, 47, 17, 12, 14 and 12, then none) in 576 s and
+took TNS from about -13 ns to -0.28 ns before the hold repair. The worst
+paths left are the status crossing's event counter (from
+``u_l2_request_port0.prefetch_valid`` into ``u_status_crossing.count[159]``,
+-45.2 ps) and the stream index's ``lookup_hit`` into the contexts'
+``fetch_room`` (-26.3 ps and better). Its global route was still running
+when this record was written.
 
 Tool faults met
 ---------------

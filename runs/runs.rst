@@ -42,6 +42,7 @@ Run                                Contexts  Stage        WNS (ps)  TNS (ns)   H
 ``signoff-routed-dr24``            12        detailed     -61.0     -7.29      -8.4  \-       0      118,034    16,367
 ``clock-tree-lane-copies``         12        clock tree   -73.8     -43.67     9.3   \-       \-     120,700    16,776
 ``clock-tree-slvt-copies``         12        clock tree   -51.9     -22.62     9.8   \-       \-     120,124    16,727
+``clock-tree-slvt-swaps``          12        clock tree   -45.2     -0.28      9.6   \-       \-     117,100    16,272
 ================================== ========= ============ ========= ========== ===== ======== ====== ========== ============
 
 The records:

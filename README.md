@@ -75,7 +75,7 @@ clocks had to be removed, which they now are.
 | Prefetches per 1,000 cycles | at least 2,000 | 2,000 on the default seed, seeds 1 to 10 and random starts 1 to 3 in RTL, and from every start of the sign-off gate simulation on the synthesized netlist; 1,999.97 on average over seeds 1 to 400, with ten runs at 1,997 or 1,999 | testbench `workload`, `runs/workload-idle-reasons.rst`, `dfb5959` |
 | Trigger-to-prefetch latency | at most 8 cycles | 8 | testbench `latency`, `5f894c0` |
 | Core clock at SS with 5% OCV, placed, current RTL | 909 ps, within 45 ps at placement | WNS -14.4 ps, one failing endpoint, ideal clocks | `runs/route-dr24.rst`, `dfb5959` |
-| Core clock at SS, current RTL after the tree and global route | no negative slack | -53.4 ps after the tree, -131.7 ps (TNS -80.3 ns) after global route, in the filter compare and the line selection (open) | `runs/route-dr24.rst`, `dfb5959` |
+| Core clock at SS, current RTL after the tree and global route | no negative slack | flow of `dfb5959`: -53.4 ps after the tree, -131.7 ps (TNS -80.3 ns) after global route; flow at HEAD (SLVT tree, swaps after the tree): -45.2 ps and TNS -0.28 ns after the tree, not routed (open) | `runs/route-dr24.rst`, `dfb5959`; `runs/clock-tree-slvt-buffers.rst`, `cd9fc7c` |
 | Core clock at SS, current RTL routed | no negative slack | -178.9 ps (TNS -72.1 ns) after the route, -61.0 ps (TNS -7.29 ns, 420 endpoints) after the ECO's threshold swaps; most misses start at a context's `busy` register (open) | `runs/signoff-routed-dr24.rst`, `d57a68e` |
 | Hold, current RTL routed, every corner | no negative slack | -3.0 ps at SS, -6.0 ps at TT, -8.4 ps at FF (41 endpoints, from `scan_in[9]`), both modes (open) | `runs/signoff-routed-dr24.rst`, `d57a68e` |
 | Slew, current RTL routed | at most 320 ps | 125 pins over at SS, 122 at TT, 166 at FF, worst 544 ps (open) | `runs/signoff-routed-dr24.rst`, `d57a68e` |
@@ -118,8 +118,9 @@ Open (what the sign-off command judges as a miss is listed in
   registers over 35 to 55 ps more. SLVT clock buffers cut the insertion by
   81 ps after the tree and gained 22 ps of WNS there, and threshold swaps
   right after the tree's repair took its TNS from -13.2 to -0.28 ns
-  (branch `next4`, `runs/clock-tree-slvt-buffers.rst`); that flow has not
-  been routed. Filter copies of the lane lines made the tree stage's TNS
+  (`cd9fc7c`, `runs/clock-tree-slvt-buffers.rst`). That flow is now the
+  flow of the repository, but it has not been routed: the routed figures
+  above come from the flow of `d57a68e`. Filter copies of the lane lines made the tree stage's TNS
   worse and are not taken.
 - Hold and slew. Sign-off finds hold at -3.0 ps at SS, -6.0 ps at TT and
   -8.4 ps at FF (41 endpoints, from `scan_in[9]`), and 125 to 166 pins over
@@ -170,7 +171,7 @@ minutes and global placement at 24. Other targets:
 |---|---|
 | `make bench` | builds the testbench with Verilator, with the RTL's assertions, the clock-gate checks of `tb/gate_checks.sv` and the count of idle L2 port cycles by reason of `tb/idle_reasons.sv`, and runs every run; `PLUSARGS=+seed=N` draws another stimulus and `POWERUP_SEED=N` starts the unreset flops and the SRAM models from random values |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow stages up to placement, each saving a database under `build/flow/` (placement is global placement with scan stitching, then repair and legalization) |
-| `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the clock trees, balanced by measured arrival, with the chains regrouped by clock leaf, a bounded setup repair and hold repair at SS, TT and FF; global routing on M2 to M7; detailed routing with antenna repair (on `ROUTE_THREADS`, default 12); the ECO on the routed database (threshold swaps to SLVT on paths near failing, which keep every wire); fill and the final database; and the GDS (`make final-picture` draws the unit map, `make final-wires-picture` the routed wires) |
+| `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the clock trees of SLVT buffers, balanced by measured arrival, with the chains regrouped by clock leaf; in a second session a bounded setup repair, threshold swaps on paths near failing and hold repair at SS, TT and FF; global routing on M2 to M7; detailed routing with antenna repair (on `ROUTE_THREADS`, default 12); the ECO on the routed database (threshold swaps to SLVT on paths near failing, which keep every wire); fill and the final database; and the GDS (`make final-picture` draws the unit map, `make final-wires-picture` the routed wires) |
 | `make clock-report` | the clock arrival at SS by group (SRAMs, each kind of gated branch, free and port registers) on `CLOCK_DB` (default the tree stage's database), as the tree and global-route stages report it |
 | `make setup-classes` | the failing setup endpoints at SS on `CLASS_DB` (default the tree stage's database; `CLASS_PARASITICS=global_routing` after global route), counted by launching and capturing register with their worst slack and mean clock skew |
 | `make handoff` | the hand-off views under `build/handoff/` from `build/flow/6_final.*` alone: GDS, LEF, late and early Liberty at the slow and fast corners (each corner in sessions of its own), netlists with and without physical cells, SPEF of each corner and the SDC of each mode |
