@@ -552,24 +552,33 @@ The gated branches carry a gate and their own levels, so they must be
 balanced against the free registers. The builder does this by its own
 estimate and left the free registers about 60 ps after the contexts, so the
 tree stage measures the arrival at SS and corrects it in steps of one
-delay buffer (about 25 ps). First the free trunk gains or loses buffers
+delay buffer (about 21.5 ps). First the free trunk gains or loses buffers
 until its registers' mean lies within half a step of the gated registers'
 mean, then each gate gains buffers at its clock input, or loses the
 builder's, until its registers' mean lies within half a step of the free
 registers'. The mean arrival of every group is then the same within a step,
-and the spread inside a group is what remains: about 60 ps in a context,
-whose registers cover about 120 x 80 um.
+and the spread inside a group is what remains: about 50 ps in a context,
+whose registers cover about 120 x 80 um. The repairs and the route move the
+gate means apart again. On the routed current RTL the context gates' means
+spread over 36 ps and the filter gates' over 60 ps.
+
+The tree's buffers are SLVT. At SS they are about 15% faster than LVT, and
+the whole tree came out 64 ps shorter after the tree stage (412 against
+476 ps). The shorter tree matters because the 5% OCV acts on the part of
+each path's clock that the launch and the capture do not share, which is
+nearly all of it, since the branches part close to the root.
 
 Each SRAM's clock pin is taken off before the build and hung afterwards on
 a BUFx8 beside it, fed from the free tree's net nearest to it whose arrival
-plus the buffer's (about 45 ps) lands on the registers' mean. So the banks
+plus the buffer's (about 38 ps) lands on the registers' mean. So the banks
 are clocked with the registers that launch their addresses and write data
 (the scheduler's grants, the index pointer, the recorder's write register)
 and with the contexts that capture their reads. The history read stage
 (see above) and the address stage each then have the whole period less
 uncertainty and variation.
 
-Insertion is about 450 ps at SS. The port registers must lie within 5% of
+Insertion is about 410 ps at SS after the tree stage, and was 438 ps on the
+routed current RTL with LVT buffers (``runs/signoff-routed-dr24.rst``). The port registers must lie within 5% of
 the period (45 ps) of the mean arrival at every corner, which is why each
 scan chain begins and ends on an ungated register.
 
