@@ -13,11 +13,10 @@ Fig. 5).
 
 The block is one flat level, ``frontage_ipf``, built once in ASAP7 and stamped
 64 times on the server die. The core clock runs at 1.1 GHz (909 ps) at the slow
-corner, and the AHB-Lite configuration port runs at 500 MHz from the fabric,
+corner. The AHB-Lite configuration port runs at 500 MHz from the fabric,
 asynchronous to the core. The port-level behaviour, the register map and the
-outcome of every collision are specified in the interface specification
-(``doc/interface.rst``). This document gives the function, the rules that
-verification relies on, and the physical plan.
+outcome of each collision are specified in the Frontage-IPF interface
+specification.
 
 Function
 --------
@@ -26,17 +25,17 @@ Records and regions
 ~~~~~~~~~~~~~~~~~~~
 
 A line address is the physical address bits [51:6], 46 bits wide. A region is
-1 KB, so it holds 16 lines. The region address is line[45:4] and the line's
+1 KB and holds 16 lines. The region address is line[45:4] and the line's
 offset in its region is line[3:0].
 
 The recorder keeps up to four open regions in the order in which they were
 opened. A recorded miss whose region is already open sets its line's bit in
 that region's footprint. A recorded miss in any other region opens a new region
-with its own line as the first line. If four regions are open, the oldest is
+with the miss's line as its first line. If four regions are open, the oldest is
 closed first and written to the history. Regions therefore close in the order
-they were opened, and each region's history slot is known when it opens: it is
-the write pointer plus the number of regions open ahead of it. With a miss in a
-new region every cycle, one record is written every cycle.
+they were opened, and the history slot of a region is known when it opens. It
+is the write pointer plus the number of regions open ahead of it. With a miss
+in a new region every cycle, one record is written every cycle.
 
 A record is 64 bits:
 
@@ -52,14 +51,15 @@ Bits    Field   Meaning
 
 The type of a footprint record gives its line count, which the recorder
 forms from the closing region when it registers the write. A replay context
-reading the record then needs no count of its own (see the history read
-stage below). The opening line is always set, so a record holds one line
-fewer without it.
+reading the record then needs no count of its lines (see History read stage
+below). Because the opening line is always set, a record holds one
+line fewer without it.
 
-A BREAK transfer (see the interface specification) closes every open region,
-oldest first and one per cycle, and then writes a stream-break record, whose
-other fields are zero. The fetch port is not ready while these records are
-written. A replay context that reads a stream-break record ends its stream.
+A BREAK transfer (see Fetch port in the interface specification) closes all
+open regions, oldest first and one per cycle, and then writes a stream-break
+record, whose other fields are zero. The fetch port is not ready while these
+records are written. A replay context that reads a stream-break record ends its
+stream.
 
 Leaving for IDLE discards the open regions without writing them. PAUSE keeps
 them open.
@@ -71,11 +71,11 @@ History and window table
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The history holds 2048 records in eight 256 x 64 banks. The write pointer
-``wp`` has 11 bits of slot and a lap bit above them. Slot ``p`` lives in bank
-``p[2:0]`` at row ``p[10:3]``, so one row across the eight banks holds eight
-consecutive records. A row is one window.
+``wp`` has 11 bits of slot and a lap bit above them. Slot ``p`` is placed in
+bank ``p[2:0]`` at row ``p[10:3]``. One row across the eight banks therefore
+holds eight consecutive records, and a row is one window.
 
-Every accepted transfer in RECORD or REPLAY adds its demand-line count to the
+Each accepted transfer in RECORD or REPLAY adds its demand-line count to the
 count of the row being built. The transfer whose miss causes the last record of
 a row to be written still counts toward that row. When the last record of a row
 is written, the row's count is written to the window table at that row's
@@ -90,7 +90,7 @@ Index
 ~~~~~
 
 The index maps a stream's trigger line to the slot of that line's record. It
-is one 256 x 128 macro, 256 sets of four 32-bit ways.
+is one 256 x 128 macro with 256 sets of four 32-bit ways.
 
 ======== ======= =====================================================
 Way bits Field   Meaning
@@ -104,17 +104,17 @@ Way bits Field   Meaning
 For a line ``L`` and ASID ``A`` the set is L[7:0] xor L[15:8] xor A[7:0] and
 the partial tag is L[22:16] xor L[29:23] xor L[36:30]. A lookup hits a way that
 is valid and matches both ASID and tag. A line of the same ASID and set with a
-different tag fold hits one given way with a probability of 1 in 128, so a
-lookup into a full set of one ASID hits falsely about 4 times in 128 (3.1%).
-A false hit, and a pointer that the lap bit cannot tell apart from a newer one,
-is caught by the first-record check below and ends as a cancelled context, never
-as a wrong prefetch.
+different tag fold hits one given way with a probability of 1 in 128. A
+lookup into a full set of one ASID therefore hits falsely about 4 times in 128
+(3.1%). A false hit, and a pointer that the lap bit cannot tell apart from a
+newer one, is caught by the first-record check below. It ends as a cancelled
+context and not as a wrong prefetch.
 
 An insert reads its set, chooses a way and writes the whole set back. The way
 is the lowest-numbered one in the first of these classes that is not empty:
 a way with the same ASID and tag, an invalid way, a way whose pointer is not
-live, and finally the way named by a two-bit counter that advances on every
-insert. The write takes the index's slot for one cycle, so the miss whose
+live, and finally the way named by a two-bit counter that advances on each
+insert. The write takes the index's slot for one cycle. The miss whose
 lookup falls in that cycle is not looked up and is counted in LOOKUPS_SKIPPED.
 
 The macro is not reset. After the core domain leaves reset, the index is swept
@@ -124,14 +124,14 @@ sweep is done the core acts as in IDLE.
 Stream starts and triggers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In RECORD and REPLAY every recorded miss reads the index. In REPLAY a hit can
+In RECORD and REPLAY each recorded miss reads the index. In REPLAY a hit can
 start a context. In RECORD no context starts.
 
 A hit is covered when its pointer is live and lies in the span of an active
 context, from the context's base to its released limit (see below). A covered
-hit confirms that context: the context's base moves to the hit's pointer and its
-count of unconfirmed rows returns to zero. The same test decides triggers and
-stream starts.
+hit confirms that context. The base of the context moves to the pointer of the
+hit, and its count of unconfirmed rows returns to zero. The same test decides
+triggers and stream starts.
 
 A stream starts at a recorded miss that opens a new region, is not covered,
 and either misses in the index or hits a way whose pointer is not live. Its
@@ -162,16 +162,17 @@ and then enters the issue queue. Up to three lines enter the queue in a cycle,
 and it drains to the two L2 ports as credits allow. Lines from different
 contexts interleave in any order.
 
-A context never reads a slot at or beyond ``wp``, nor the window-table entry of
-the row still being built. Its stream ends when any of these happens:
+A context does not read a slot at or beyond ``wp``, nor the window-table entry
+of the row still being built. Its stream ends when any of these happens:
 
-- its next slot to read equals ``wp`` and that slot is released;
+- its next slot to read equals ``wp`` and that slot is released
 - its next slot is more than 2048 records behind ``wp`` (the record was
-  overwritten);
-- it reads a stream-break record;
+  overwritten)
+- it reads a stream-break record
 - eight rows have been released by pacing since its last confirmation
-  (the trigger counts as one), which means the program has left the stream;
-- the core goes to IDLE or RECORD, or receives a flush (see Registers).
+  (the trigger counts as one), which means the program has left the stream
+- the core goes to IDLE or RECORD, or receives a flush (see States below and
+  Registers in the interface specification)
 
 Pacing
 ~~~~~~
@@ -187,11 +188,11 @@ reaches the threshold
           + \sum_{j = r + 1}^{r + k - W} C(j)
 
 where ``C(j)`` is the recorded count of row ``j`` and ``W`` is WINDOW_SIZE.
-The threshold accumulates, so each row waits for the demand of all rows before
-it, and the first row counts only for the part of it that the stream uses. For
-example, with W = 2 and rows of 80 demand lines each, a stream that starts in
-slot 0 releases row r + 2 at 80 and row r + 3 at 160. A stream that starts in
-slot 6 releases them at 20 and 100.
+Because the threshold accumulates, each row waits for the demand of all rows
+before it. The first row counts only for the part of it that the stream uses.
+For example, with W = 2 and rows of 80 demand lines each, a stream that starts
+in slot 0 releases row r + 2 at 80 and row r + 3 at 160. A stream that starts
+in slot 6 releases them at 20 and 100.
 
 The released limit is the first slot of the first row not yet released. The
 context's span runs from its base (its trigger pointer, then the pointer of its
@@ -212,11 +213,11 @@ REPLAY  yes       inserts, triggers  run                yes
 PAUSE   no        no                 hold their state   held
 ======= ========= ================== ================== ============
 
-Every write of IDLE or RECORD to CONTROL also sets a flush request that
+Each write of IDLE or RECORD to CONTROL also sets a flush request that
 travels with the next configuration transfer and is held until it is
-delivered. The core frees every context when it receives it. Two quick writes
+delivered. The core frees all contexts when it receives it. Two quick writes
 such as IDLE then REPLAY can reach the core as one transfer that says REPLAY,
-and the flush makes sure the old streams still end.
+and the flush is what still ends the old streams in that case.
 
 Resets
 ~~~~~~
@@ -225,20 +226,20 @@ Resets
 synchronizer. A core reset alone clears the core domain: contexts, queue,
 filter, counters, write pointer, open regions and the received configuration
 (IDLE, WINDOW_SIZE 2, full bounds). The credit counters reload to the L2 queue
-depth, and the same reset clears the L2's request queues for both ports, so no
-credit is outstanding. ``fetch_ready`` and both ``prefetch*_valid`` are low
-throughout. The history and window-table contents are kept but can't be
+depth. The same reset clears the request queues of the L2 for both ports, and
+no credit is then outstanding. ``fetch_ready`` and both ``prefetch*_valid`` are
+low throughout. The history and window-table contents are kept but cannot be
 reached, because the index is swept after the release and no record is read
 unless an index entry written since the reset points to it. The AHB side keeps
-its registers, reports the core as in reset and, once the core is out of reset,
-sends its whole configuration again. The core then resumes in the state that
-CONTROL holds as soon as the sweep is done.
+its registers and reports the core as in reset. Once the core is out of reset,
+the AHB side sends its whole configuration again, and the core resumes in the
+state that CONTROL holds as soon as the sweep is done.
 
 ``ahb_hresetn`` is synchronous to ``ahb_hclk`` and resets the AHB domain
 directly. The register file returns to its reset values, which are then sent
-to the core, so the core goes to IDLE. The core domain is not otherwise
-touched. The crossing registers are never reset, and a new request waits for
-the acknowledge to fall, so neither side can capture a mix of old and new data.
+to the core, and the core goes to IDLE. The core domain is not otherwise
+touched. The crossing registers are not reset. Because a new request waits for
+the acknowledge to fall, neither side can capture a mix of old and new data.
 
 Microarchitecture
 -----------------
@@ -270,32 +271,32 @@ sync_cell, reset_sync two-flop synchronizer and core reset synchronizer
 ``NUM_CONTEXTS`` sizes the block between 12 and 20. It is set from the placed
 cell count (see Sizes and margins).
 
-The history serves three reads a cycle from different banks, never the bank
-being written. With one miss per cycle every record can hold a single line, and
-two prefetches a cycle then need two records a cycle. The third read lets the
-context buffers refill after a cancelled context or a blocked bank, so the
-sustained rate does not fall below two lines a cycle.
+The history serves three reads a cycle from different banks, but not from the
+bank being written. With one miss per cycle each record can hold a single line,
+and two prefetches a cycle then need two records a cycle. The third read lets
+the context buffers refill after a cancelled context or a blocked bank, and
+keeps the sustained rate from falling below two lines a cycle.
 
 Each context buffers three pairs of records and asks for the next one or two
-records whenever a pair is free, so up to three of its reads are in flight and
-one context alone supplies 1.5 records a cycle. A single stream whose records
-hold one line each can then keep up with a program that misses every cycle, and
-the rows released at a trigger go out before the next demand arrives. Each
-context also keeps the window counts of its next thresholds in hand, so a row
-is released in the cycle after the demand reaches its threshold, even when
-several rows share one threshold.
+records whenever a pair is free. Up to three of its reads are then in flight,
+and one context alone supplies 1.5 records a cycle. A single stream whose
+records hold one line each can then keep up with a program that misses every
+cycle, and the rows released at a trigger go out before the next demand
+arrives. Each context also keeps the window counts of its next thresholds in
+hand. A row is therefore released in the cycle after the demand reaches its
+threshold, even when several rows share one threshold.
 
-Each cycle the line selection takes up to three buffered lines, at most two from
-one context, into three lanes. The lanes can supply more than the two ports
-drain, so the issue queue builds a backlog, and that backlog covers both the
-lines the filter drops as repeats and the short gaps in supply while new
+Each cycle the line selection takes up to three buffered lines, at most two
+from one context, into three lanes. Because the lanes can supply more than the
+two ports drain, the issue queue builds a backlog. That backlog covers both the
+lines that the filter drops as repeats and the short gaps in supply while new
 contexts fill their buffers. The queue stops the selection while it lacks room
 for the lanes that can still arrive. These are the lanes in the lane registers,
 three more when the selection ran in the last cycle, and three for the next
-selection, so the room runs from nine lines under full load down to three once
-the selection has been stopped for two cycles. The queue holds 19 lines, which
-leaves a backlog of 10 to 13 under full load with three cycles of lanes in
-flight.
+selection. The room therefore runs from nine lines under full load down to
+three once the selection has been stopped for two cycles. The queue holds 19
+lines, which leaves a backlog of 10 to 13 under full load with three cycles of
+lanes in flight.
 
 Trigger path
 ~~~~~~~~~~~~
@@ -327,41 +328,46 @@ sits out the arbitration of a cycle with a possible trigger, so that it does
 not lose that cycle's read as well. Port 2 drops a grant on the trigger's
 banks whenever a trigger is possible, which keeps its bank compare short.
 Without these rules the supply fell below two lines a cycle for long enough
-to drain the queue (DR-24). The target excludes such contention, and also lines
-of other contexts that win the selection lanes first or wait in the issue queue
-ahead of the trigger's. Under full load the queue holds a backlog of 10 to 13
-lines, so a trigger's first line then reaches the L2 a few cycles later.
-The records at ``P`` and ``P + 1`` are both read at edge 3, so the first useful
-line is ready at edge 5 even when the trigger's own record holds no other line.
+to drain the queue (DR-24 in the design review). The target excludes such
+contention, and also lines of other contexts that win the selection lanes first
+or wait in the issue queue ahead of the trigger's. Under full load the queue
+holds a backlog of 10 to 13 lines, and a trigger's first line then reaches the
+L2 a few cycles later.
+
+Because the records at ``P`` and ``P + 1`` are both read at edge 3, the first
+useful line is ready at edge 5 even when the trigger's record holds no other
+line.
+
 The bounds and filter compares sit in the cycle after line selection, beside
-the filter in the east region, so the selection stage carries only the
-find-first-three and the line muxes. Their results are registered per lane at
-edge 6, and the keep verdict, the queue insertion and the bypass into the port
-registers take the next cycle. No path therefore runs from a lane register
-through the 64-entry compare into the queue or a port register. A line in the
-verdict stage is not yet in the filter's entries or its pending register, so
-each lane is also compared with the lines that the verdict stage keeps in the
-same cycle. For example, when two contexts send the same line one cycle apart,
-the first copy is kept at edge 7 and the second, compared in the cycle before
-edge 7, is dropped at edge 8.
+the filter in the east region. The selection stage then carries only the
+find-first-three and the line muxes. The compare results are registered per
+lane at edge 6, and the keep verdict, the queue insertion and the bypass into
+the port registers take the next cycle. No path therefore runs from a lane
+register through the 64-entry compare into the queue or a port register. A line
+in the verdict stage is not yet in the filter's entries or its pending
+register, which is why each lane is also compared with the lines that the
+verdict stage keeps in the same cycle. For example, when two contexts send the
+same line one cycle apart, the first copy is kept at edge 7 and the second,
+compared in the cycle before edge 7, is dropped at edge 8.
 
-Clock gates sit on each context, each filter entry, the
-recorder's regions and the register file. Every gate's test enable follows
-``scan_enable``.
+Clock gates sit on each context, each filter entry, the recorder's regions
+and the register file. The test enable of each gate follows ``scan_enable``.
 
-A gate is clocked a gated branch's insertion delay ahead of its registers,
-about 200 ps at the slow corner in this block, so its enable must come from
-registers through little logic. A context's gate is open while the context
-is active and while it is the first free context in a cycle with a qualified
-lookup (hit and live), since only that context can be prepared; a free
-context clocked without a prepare changes no state that the prepare does not
-load again, and stays inactive. The first free context's enable must not
-reduce to a constant: context 0 is the first free one whenever it is free,
-and an enable of "active or first free" is always true there, which leaves
-a gate that passes every edge and that the timer treats as never opening. A
-recorder region's gate is open when the ingress register holds a MISS,
-before the bounds check, and the entry is open or is the tail; the region's
-registers then load or add a line on the exact terms. A filter entry's gate
+A gate is clocked ahead of its registers by the insertion delay of a gated
+branch, about 200 ps at the slow corner in this block. Its enable must
+therefore come from registers through little logic. A context's gate is open
+while the context is active, and while it is the first free context in a
+cycle with a qualified lookup (hit and live), since only that context can be
+prepared. A free context clocked without a prepare changes no state that the
+prepare does not load again, and it stays inactive. The enable of the first
+free context must not reduce to a constant. Context 0 is the first free one
+whenever it is free, and an enable of "active or first free" is always true
+there. Such an enable leaves a gate that passes every edge and that the timer
+treats as never opening.
+
+A recorder region's gate is open when the ingress register holds a MISS,
+before the bounds check, and the entry is open or is the tail. The registers
+of the region then load or add a line on the exact terms. A filter entry's gate
 follows a register that marks the entries which the pending lines replace,
 decoded a cycle ahead from the verdict and the next fill pointer. Each
 of the first two rules has an assertion that no write falls outside the
@@ -382,13 +388,14 @@ Three things keep it there. The line counts that go with a record come from
 its type field (two bits) instead of a count of its footprint. The
 first-record check compares the record with the trigger's line in the
 scheduler, beside the bank multiplexer, against a copy registered with the
-read (from the lookup for the trigger's own reads, or from the granted
-context), and only the one-bit result goes out to the contexts. The trigger
-line is cleared from the first record at the context's registered trigger
-offset, which equals the record's first-line field whenever the check
-passes; when it fails, no line of the record is offered. Inside a context
-the lines that stay after the cycle's takes and the place that a load can
-take are formed first, so the load's lines meet them at the final gate.
+read (from the lookup for the trigger's reads, or from the granted
+context). Only the one-bit result goes out to the contexts. The trigger
+line is cleared from the first record at the registered trigger offset of the
+context, which equals the first-line field of the record whenever the check
+passes. When the check fails, no line of the record is offered. Inside a
+context, the lines that stay after the takes of the cycle and the place that a
+load can take are formed first, and the lines of the load meet them at the
+final gate.
 
 Sizes and margins
 -----------------
@@ -406,11 +413,12 @@ Macro       Count       Size (um)        um2
 256 x 32    1           8.36 x 42.0      351
 =========== =========== ================ ======
 
-The core area is (standard-cell area + 7,373 um2) / 0.52, with a 1.5:1 outline,
-long side west to east. The first estimate of 7,000 um2 of standard cells gave
-a core of about 204 x 136 um. The outline is fixed from the synthesis at RTL
-freeze (commit ``306fb71``), which gave 111,938 cells. With the scan flops that
-the floorplan counts in place of the plain ones, they take 14,314.8 um2:
+The core area is (standard-cell area + 7,373 um2) / 0.52, with a 1.5:1 outline
+whose long side runs west to east. The first estimate of 7,000 um2 of standard
+cells gave a core of about 204 x 136 um. The outline is fixed from the
+synthesis at RTL freeze (commit ``306fb71``), which gave 111,938 cells. With
+the scan flops that the floorplan counts in place of the plain ones, they take
+14,314.8 um2:
 
 =============================== ==================
 Figure                          Value at freeze
@@ -424,7 +432,7 @@ Die area (um2)                  43,954
 =============================== ==================
 
 The core height is rounded up to an even number of rows of 0.27 um (618), and
-the width follows from the 1.5:1 ratio. The core then holds 41,763 um2, so the
+the width follows from the 1.5:1 ratio. The core then holds 41,763 um2, and the
 starting utilization is 51.9%. The die adds a margin of eight rows (2.16 um)
 at the north and south edges and 3.24 um at the west and east edges, which
 keeps the die at 1.5:1 too.
@@ -440,11 +448,11 @@ fill) nearest 50,000. The outline is then sized from a synthesis at that value.
 The first synthesis at 16 contexts gave 88,600 cells and the first placement
 90,205. A context came out at about 2,350 cells rather than the 520 first
 estimated, because it holds record entries and its pointer, span and pacing
-registers, and every ASAP7 flop with an enable needs an input multiplexer. The
+registers, and each ASAP7 flop with an enable needs an input multiplexer. The
 filter took about 23,600 cells, since each of its 64 entries compared 46 bits
 on each of the two lanes of that version. The range of 12 to 20 contexts
-therefore moves the block by about 9,400 cells either way, and even 12 leaves
-it far above 50,000, so ``NUM_CONTEXTS`` is 12.
+therefore moves the block by about 9,400 cells either way. Even 12 leaves it
+far above 50,000, and ``NUM_CONTEXTS`` is therefore 12.
 
 The contexts then grew to three record pairs and counts fetched ahead (see
 Microarchitecture), about 3,450 cells each. At 12 contexts the block
@@ -493,29 +501,29 @@ buffers on the macro inputs. The contexts, read multiplexers and line selection
 fill the band between the two rows, with the record registers and line
 selection at its east side. The filter, issue queue, credit counters and the L2
 ports sit in the east region. The demand-count broadcast is registered once
-near the contexts, because it fans out to every one of them.
+near the contexts, because it fans out to all of them.
 
 Power grid and IR budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Supply enters only through bumps on a 50 um pitch. Relative to the block origin
-a bump sits at every (50i, 50j) um, VSS where i + j is even and VDD where it is
+a bump sits at each (50i, 50j) um, VSS where i + j is even and VDD where it is
 odd. The grid has M1 and M2 rails, M5 and M6 straps that also reach the macros'
-M4 pins, sparse M7, and wide M8 and M9 straps laid so that every bump lands on
-straps of its own net. Each bump feeds the straps of its net under a 16 um
+M4 pins, sparse M7, and wide M8 and M9 straps laid so that each bump lands on
+straps of the same net. Each bump feeds the straps of its net under a 16 um
 landing pad, which is a conservative assumption for a 50 um pitch. These feed
 points are the power sources for sign-off. Signals and clocks use M1 to M7, and
 M8 and M9 carry no signal. The grid is sized once for margin and kept.
 
-The limit is 3% per rail at 1.25 times peak power. Static drop scales with
-current, so at the workload's own power each rail may drop 3% / 1.25 = 2.4%,
-which is 16.8 mV at the typical corner's 0.70 V. The workload is the testbench's
-sustained run, with recording and replay together and every context busy. Each
-macro counts with its stated power at an access every cycle: 1.4 mW for each
-256 x 64, 2.6 mW for the 256 x 128 and 0.9 mW for the 256 x 32, 14.7 mW in all.
-The kit's SRAM Liberty charges about 3.1 mW a macro on top, so sign-off reads a
-run-time copy of each SRAM view with internal and leakage power set to zero and
-timing untouched.
+The limit is 3% per rail at 1.25 times peak power. Because static drop scales
+with current, each rail may drop 3% / 1.25 = 2.4% at the workload's power,
+which is 16.8 mV at the typical corner's 0.70 V. The workload is the sustained
+run of the testbench, with recording and replay together and all contexts busy.
+Each macro is counted at its stated power for an access every cycle. That is
+1.4 mW for each 256 x 64, 2.6 mW for the 256 x 128 and 0.9 mW for the
+256 x 32, or 14.7 mW in all. The SRAM Liberty of the kit charges about 3.1 mW a
+macro on top. Sign-off therefore reads a run-time copy of each SRAM view with
+internal and leakage power set to zero and timing untouched.
 
 Clocks and modes
 ----------------
@@ -529,11 +537,11 @@ shift   10 ns                                        10 ns                scan_e
 
 The two clocks are asynchronous. Only single bits cross through two-flop
 synchronizers. The configuration and the status snapshot cross as held data in
-registers of their own, behind four-phase request and acknowledge handshakes.
+separate registers, behind four-phase request and acknowledge handshakes.
 Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
-with 5% on-chip variation and a 10% derate on the SRAMs, whose Liberty is typical
-only. Sixteen scan chains are stitched after placement: chains 0 to 14 on
-``core_clk`` and chain 15 on ``ahb_hclk``.
+with 5% on-chip variation and a 10% derate on the SRAMs, whose Liberty is
+typical only. Sixteen scan chains are stitched after placement, with chains 0
+to 14 on ``core_clk`` and chain 15 on ``ahb_hclk``.
 
 Clock trees
 ~~~~~~~~~~~
@@ -541,26 +549,27 @@ Clock trees
 ``core_clk`` enters at the middle of the south edge and runs up the corridor
 between the south bank pairs to a root buffer at its north end. From there
 the tree builder makes an H-tree for the ungated registers (about 3,450
-sinks, six to seven levels) and a three-level tree to the 80 clock gates:
+sinks, six to seven levels) and a three-level tree to the 80 clock gates,
 one for each of the 12 contexts, each of the 64 filter entries and each of
-the 4 recorder regions. Each gate drives a tree of its own, four levels for
-a context's 533 registers and one or two for a filter entry's 46.
+the 4 recorder regions. Each gate drives a separate tree, with four levels
+for a context's 533 registers and one or two for a filter entry's 46.
 ``ahb_hclk`` gets a root buffer in the north-west corner and a two-level
-tree, with the register file behind its own gate.
+tree, with the register file behind a separate gate.
 
-The gated branches carry a gate and their own levels, so they must be
-balanced against the free registers. The builder does this by its own
-estimate and left the free registers about 60 ps after the contexts, so the
-tree stage measures the arrival at SS and corrects it in steps of one
-delay buffer (about 21.5 ps). First the free trunk gains or loses buffers
-until its registers' mean lies within half a step of the gated registers'
-mean, then each gate gains buffers at its clock input, or loses the
-builder's, until its registers' mean lies within half a step of the free
-registers'. The mean arrival of every group is then the same within a step,
-and the spread inside a group is what remains: about 50 ps in a context,
-whose registers cover about 120 x 80 um. The repairs and the route move the
-gate means apart again. On the routed current RTL the context gates' means
-spread over 36 ps and the filter gates' over 60 ps.
+Because the gated branches carry a gate and the levels below it, they must
+be balanced against the free registers. The builder does this by an internal
+estimate, which left the free registers about 60 ps after the contexts. The
+tree stage therefore measures the arrival at SS and corrects it in steps of
+one delay buffer (about 21.5 ps). First the free trunk gains or loses buffers
+until the mean arrival of its registers lies within half a step of the mean
+of the gated registers. Then each gate gains buffers at its clock input, or
+loses those of the builder, until the mean of its registers lies within half
+a step of that of the free registers. The mean arrival of each group is then
+the same within a step. What remains is the spread inside a group, which is
+about 50 ps in a context, whose registers cover about 120 x 80 um. The repairs
+and the route move the gate means apart again. On the routed current RTL the
+means of the context gates spread over 36 ps and those of the filter gates
+over 60 ps.
 
 The tree's buffers are SLVT. At SS they are about 15% faster than LVT, and
 the whole tree came out 64 ps shorter after the tree stage (412 against
@@ -568,32 +577,33 @@ the whole tree came out 64 ps shorter after the tree stage (412 against
 each path's clock that the launch and the capture do not share, which is
 nearly all of it, since the branches part close to the root.
 
-Each SRAM's clock pin is taken off before the build and hung afterwards on
-a BUFx8 beside it, fed from the free tree's net nearest to it whose arrival
-plus the buffer's (about 38 ps) lands on the registers' mean. So the banks
-are clocked with the registers that launch their addresses and write data
-(the scheduler's grants, the index pointer, the recorder's write register)
-and with the contexts that capture their reads. The history read stage
-(see above) and the address stage each then have the whole period less
-uncertainty and variation.
+The clock pin of each SRAM is taken off before the build and hung afterwards on
+a BUFx8 beside it. The buffer is fed from the net of the free tree nearest to
+it whose arrival, plus the buffer delay (about 38 ps), lands on the mean of the
+registers. The banks are therefore clocked with the registers that launch their
+addresses and write data (the scheduler's grants, the index pointer, the
+recorder's write register) and with the contexts that capture their reads. The
+history read stage (see above) and the address stage each then have the whole
+period less uncertainty and variation.
 
-Insertion is about 410 ps at SS after the tree stage, and was 438 ps on the
-routed current RTL with LVT buffers (``runs/signoff-routed-dr24.rst``). The port registers must lie within 5% of
-the period (45 ps) of the mean arrival at every corner, which is why each
-scan chain begins and ends on an ungated register.
+Insertion is about 410 ps at SS after the tree stage. It was 438 ps on the
+routed current RTL with LVT buffers (Sign-off on the routed current RTL, Own
+checks). The port registers must lie within 5% of the period (45 ps) of the
+mean arrival at every corner, which is why each scan chain begins and ends on
+an ungated register.
 
 Testbench
 ---------
 
 The testbench (``tb/``) drives the three ports, models the L2 and an AHB
-master, and checks every request against the reference model (``model/``).
+master, and checks each request against the reference model (``model/``).
 A request must carry a line of a released row of an active stream, with its
 row and first bit and even parity, and it needs a credit. No request may come
 in PAUSE or outside the bounds, and no line may be sent again while its first
 copy is among the 64 lines that the filter compares with. At the end of each
 phase the counters are read through a snapshot and compared with the model.
-The sign-off command runs the same bench on the RTL and the netlists, so the
-bench reaches the design only through its ports.
+Because the sign-off command runs the same bench on the RTL and the netlists,
+the bench reaches the design only through its ports.
 
 ========== ====================================================================
 Run        What it checks
@@ -632,18 +642,18 @@ contexts   every context paced at once, every context waiting at the
 ========== ====================================================================
 
 Where the interface leaves an order or a cycle free, the bench accepts any.
-The pacing run's pair is the exception: the order in which two contexts share
+The pacing run's pair is the exception. The order in which two contexts share
 the lanes is free, but a context that takes one of its lines must offer the
 next one in the following cycle, and only exact edges show a context that
-skips a cycle. Its edges are those of the RTL when the case was written, so a
-change to the replay pipeline or the selection's priority moves them, and the
-failure message gives the edges seen.
+skips a cycle. Its edges are those of the RTL when the case was written. A
+change to the replay pipeline or to the priority of the selection therefore
+moves them, and the failure message gives the edges seen.
 
 The pacing run's zero-count stream is a second exception, pinned to the RTL's
 edges in the same way. Six held contexts put it in context 6, and with no
 demand each of its rows is released as soon as its count comes back from the
-window table. The releases outrun the reads, so its eighth release by pacing
-ends the stream with rows still unread. A count read that the rotating
+window table. Because the releases outrun the reads, its eighth release by
+pacing ends the stream with rows still unread. A count read that the rotating
 priority grants late therefore moves the first row's edges and changes how
 many lines are sent before the end.
 
@@ -652,12 +662,12 @@ leaves free. A trigger takes the lowest free context, and the read port that
 carries the first record of a pair follows the context's number and the
 parity of the edge. Ports 0 and 2 carry first records, and a context must
 act only on the stream-break flag of its own port. If either rule changes,
-the case still passes but may no longer put a break on port 0 in every
-context.
+the case still passes but may no longer put a break on port 0 in all
+contexts.
 
 ``make bench`` (``tb/run.sh``) builds the bench with the RTL's assertions and
 binds two files into the RTL that the sign-off command leaves out. The first
-is the clock-gate checks of ``tb/gate_checks.sv``. The second,
+holds the clock-gate checks (``tb/gate_checks.sv``). The second,
 ``tb/idle_reasons.sv``, gives a reason for every cycle of the workload's
 steady window in which an L2 port holds a credit and sends nothing. It names
 the queue offering only its head line, or a selection stopped or short two
@@ -677,12 +687,12 @@ Two of the mutants that the sign-off command draws change no port, and they
 stay survivors:
 
 - An ASID bit inverted in the ingress register (``ingress_asid``). The ASID
-  only hashes and qualifies index entries, and the inverted bit reaches every
-  insert and every lookup alike, so each lookup hits exactly where it would
-  have. Every entry is written after the sweep, so no entry holds the bit
-  uninverted.
+  only hashes and qualifies index entries. Because the inverted bit reaches
+  inserts and lookups alike, each lookup hits where it would have without the
+  inversion. All entries are written after the sweep, and no entry therefore
+  holds the bit uninverted.
 - A context's clock-gate enable stuck at 1 (``gate_enable``). The gate then
-  passes every edge, but the context's registers keep their exact load terms,
-  and a free context that is clocked changes no state that a prepare does not
-  load again. Only the power changes. ``make bench`` catches it with the
-  clock-gate checks.
+  passes every edge, but the registers of the context keep their exact load
+  terms, and a free context that is clocked changes no state that a prepare
+  does not load again. Only the power changes. ``make bench`` catches it with
+  the clock-gate checks.
