@@ -5,8 +5,7 @@ Frontage-IPF has three interfaces: the fetch port from the instruction fetch
 unit on the west edge, two prefetch request ports to the L2 on the east edge,
 and an AHB-Lite slave on the north edge. The fetch and prefetch ports run on
 ``core_clk`` and the AHB port on ``ahb_hclk``. All signals are active high
-except the two resets. Everything that this document states can be seen at the
-ports.
+except the two resets. All behaviour given here can be seen at the ports.
 
 Ports
 -----
@@ -74,8 +73,9 @@ Kind    Name     Outcome
 11      reserved taken and treated as COUNT
 ======= ======== ====================================================================
 
-Every kind's ``demand`` counts toward the window count of the row being built
-in RECORD and REPLAY, and toward the pacing of every active context in REPLAY.
+The ``demand`` field of each kind counts toward the window count of the row
+being built in RECORD and REPLAY, and toward the pacing of each active context
+in REPLAY.
 In IDLE and PAUSE, and during the index sweep, transfers are taken and have no
 effect. A MISS whose line lies outside the address bounds is treated as COUNT.
 
@@ -83,15 +83,15 @@ effect. A MISS whose line lies outside the address bounds is treated as COUNT.
 of its reset synchronizer, and is then high, except after a BREAK in RECORD or
 REPLAY. It then stays low while the open regions and the stream-break record
 are written, one record a cycle, and rises in the cycle after the last of them
-is written, so it is low for at most five cycles. The block never holds the
-fetch port for any other reason.
+is written. It is therefore low for at most five cycles. The block does not
+hold the fetch port for any other reason.
 
 Prefetch ports
 --------------
 
 Each port sends at most one request per cycle, as a one-cycle pulse of
 ``prefetchN_valid`` with the payload on ``prefetchN_request``. There is no
-ready: the L2 always takes a valid request.
+ready, because the L2 always takes a valid request.
 
 ======= ======== ==================================================================
 Bits    Field    Meaning
@@ -107,9 +107,9 @@ a parameter ``L2_QUEUE_DEPTH`` with a default of 8. A request is sent only while
 the counter is above zero and takes one credit. The L2 returns one credit at
 most per cycle per port, as a one-cycle pulse of ``prefetchN_credit``, and each
 pulse adds one. A credit returned while the counter is already at the depth is
-an error: the extra credit is dropped, so the counter stays at the depth (or
-falls by one if a request is sent in the same cycle), and STATUS.CREDIT_ERROR
-is set until the next core reset.
+an error. The extra credit is dropped, and the counter stays at the depth, or
+falls by one if a request is sent in the same cycle. STATUS.CREDIT_ERROR is
+then set until the next core reset.
 
 ``core_rst_n`` also resets the L2's request queues for both ports, so that no
 credit is outstanding when the counters reload. Credit pulses during a core
@@ -153,23 +153,23 @@ Offset Register             Type Reset        Fields
 0x3C   (reserved)           RO   0            reads 0
 ====== ==================== ==== ============ =========================================================
 
-Unused bits read 0 and writes to them are ignored. STATUS resets to
+Unused bits read 0 and writes to them are ignored. STATUS resets with
 CORE_IN_RESET set, because the AHB side does not know the core's state until
 the first status transfer.
 
 - **CONTROL.** Any value may be written. A write of IDLE or RECORD also sets a
   flush request, which goes with the next configuration block and makes the
-  core free every context.
+  core free all contexts.
 - **STATUS.** The live state is the state that the core acts on (IDLE during
-  the sweep). SWEEP_DONE, the live state and CREDIT_ERROR come back with every
+  the sweep). SWEEP_DONE, the live state and CREDIT_ERROR come back with each
   status transfer, a few AHB cycles apart. CORE_IN_RESET is set while the core
   domain is in reset. CONFIG_BUSY is set from a configuration change until the
   core has acknowledged the block that carries it.
 - **WINDOW_SIZE.** A write of 0 is ignored.
 - **Bounds.** A line is in bounds when BOUND_LOW <= line <= BOUND_HIGH. A write
   to a LO word is held aside. A write to the HI word sets the whole bound from
-  the HI data and the held LO word, so a bound never takes a mixed value. Reads
-  return the bound in effect. After reset every line is in bounds.
+  the HI data and the held LO word, and a bound therefore cannot take a mixed
+  value. Reads return the bound in effect. After reset all lines are in bounds.
 - **Counters.** The seven counters are 32 bits wide, wrap around, count in the
   core domain and are cleared by a core reset. A write to SNAPSHOT sets
   SNAPSHOT_BUSY. The next status transfer to start after it copies all seven,
@@ -181,15 +181,15 @@ AHB responses
 ~~~~~~~~~~~~~
 
 The slave answers a transfer (``ahb_hsel`` high, ``ahb_htrans`` NONSEQ or SEQ,
-``ahb_hready`` high) with no wait state and OKAY, except for two cases that get
-the two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high,
-then both high): a size other than a word, and an address whose bits [1:0] are
-not zero. Offsets above 0x3F are not decoded, since ``ahb_haddr[5:0]`` alone
-selects the register. IDLE and BUSY transfers get a zero-wait OKAY. Writes to
-read-only registers are ignored with OKAY. ``ahb_hburst`` and ``ahb_hprot`` are
-ignored. While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp``
-is low and no transfer is taken. A transfer whose address phase is in the first
-cycle after ``ahb_hresetn`` rises is taken normally.
+``ahb_hready`` high) with no wait state and OKAY. A size other than a word, and
+an address whose bits [1:0] are not zero, get the two-cycle ERROR response
+instead (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high).
+Offsets above 0x3F are not decoded, since ``ahb_haddr[5:0]`` alone selects the
+register. IDLE and BUSY transfers get a zero-wait OKAY. Writes to read-only
+registers are ignored with OKAY. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
+While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low
+and no transfer is taken. A transfer whose address phase is in the first cycle
+after ``ahb_hresetn`` rises is taken normally.
 
 Where requests meet
 -------------------
@@ -244,5 +244,5 @@ register file holds the reset values, and it sends them to the core, which goes
 to IDLE and frees its contexts.
 
 A transfer can be made on each port in the first cycle after its domain's reset
-ends: an AHB transfer at once, and a fetch transfer as soon as ``fetch_ready``
-rises.
+ends. An AHB transfer can be made at once, and a fetch transfer as soon as
+``fetch_ready`` rises.
