@@ -1,15 +1,16 @@
 Frontage-IPF design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and each fault below was shown with a concrete
-failing case. A second review of the plan against the requirements found
-DR-15 to DR-19. The workload run found DR-20, and a review of the three-lane
-change that fixed it found DR-21 to DR-23. A sweep of the workload run over
-seeds found DR-24. The clock-tree runs found DR-25 to DR-27, and a review of
-the history read change (DR-27) found DR-28 to DR-30. The plan and the interface
-specification carry every fix. The last column names the testbench run (``+test=NAME``) or the flow run that
-covers the fault, and the runs table in ``runs/`` gives its latest result.
+The plan was reviewed before design work with only the requirements and the
+plan as input, and each fault below was shown with a concrete failing case. A
+second review of the plan against the requirements found DR-15 to DR-19. The
+workload run found DR-20, and a review of the three-lane change that fixed it
+found DR-21 to DR-23. A sweep of the workload run over seeds found DR-24. The
+clock-tree runs found DR-25 to DR-27, and a review of the history read change
+(DR-27) found DR-28 to DR-30. The block plan and the interface specification
+carry all of the fixes. The last column names the testbench run
+(``+test=NAME``) or the flow run that covers the fault. The latest result of
+each run is given in the Runs table.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +140,7 @@ covers the fault, and the runs table in ``runs/`` gives its latest result.
      - The workload run reaches 2,000 prefetches per 1,000 cycles on its default seed only. On seeds 1, 3, 5 and 6 it gives 1,995 to 1,999, and over 80 seeds the mean is 1,998.2, so the rate of two lines a cycle has no margin.
      - medium
      - The idle port cycles were counted by reason. They end stretches in which the contexts supply fewer than two lines a cycle, because a possible trigger dropped the grants on history ports 0 and 1 even when the trigger did not read, and the dropped contexts then lost their next read as well. Ports 0 and 1 now lose their grants only to a trigger read, and a context whose grant may be dropped sits out that cycle's arbitration. Seeds 1 to 10 and random starts 1 to 3 give 2,000, and seeds 1 to 400 average 1,999.97 with ten runs at 1,997 or 1,999, so the rate still has no margin on every stimulus.
-     - ``workload`` on seeds 1 to 10 and random starts 1 to 3, with the idle reasons of ``make bench`` (``runs/workload-idle-reasons.rst``)
+     - ``workload`` on seeds 1 to 10 and random starts 1 to 3, with the idle reasons of ``make bench`` (Workload idle port cycles by reason)
    * - DR-25
      - After the clock trees, the contexts' and the recorder regions' clock gates missed setup by up to 195 ps at the slow corner: each gate is clocked about 200 ps ahead of its registers, and its enable came through the lookup, the span check or the 42-bit region compare.
      - high
