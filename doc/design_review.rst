@@ -39,7 +39,7 @@ each run is given in the Runs table.
    * - DR-4
      - Trigger L opened while regions A to D were open. The index stored wp, but L's record went four slots later, so replay began with four stale records.
      - high
-     - Regions close in opening order and the index stores the slot f the trigger's own region.
+     - Regions close in opening order and the index stores the slot of the trigger's own region.
      - ``streams``
    * - DR-5
      - A stream indexed every 16 records was triggered again at each entry until every context walked the same stream.
