@@ -90,8 +90,39 @@ took TNS from about -13 ns to -0.28 ns before the hold repair. The worst
 paths left are the status crossing's event counter (from
 ``u_l2_request_port0.prefetch_valid`` into ``u_status_crossing.count[159]``,
 -45.2 ps) and the stream index's ``lookup_hit`` into the contexts'
-``fetch_room`` (-26.3 ps and better). Its global route was still running
-when this record was written.
+``fetch_room`` (-26.3 ps and better).
+
+Global route of ``next4``
+-------------------------
+
+``make global-route`` on eight threads, alone on the machine, from the tree
+database above (3,879 s, of which 1,041 s global routing and 1,477 s hold
+repair). It routed without overflow, and the figures at SS on global-route
+parasitics compare with the global route of the routed current flow
+(``route-dr24.rst``) as follows:
+
+================================= ============== ==============
+Figure (``grt.rpt``)              current flow   ``next4``
+================================= ============== ==============
+Overflow                          0              0
+Setup WNS before hold repair (ps) -178.3         -113.9
+Setup WNS after hold repair (ps)  -131.7         -84.6
+Setup TNS after hold repair (ns)  -80.32         -22.95
+Hold WNS, SS / TT / FF (ps)       +9.7 / +2.6 /  +27.8 / +18.8 /
+                                  -2.3           +9.2
+Hold buffers                      3,114          4,078
+SLVT share                        9.4%           13.8%
+Standard cells                    118,034        118,712
+================================= ============== ==============
+
+The hold repair with its 15 ps margin found 1,469 endpoints and added 1,480
+buffers, and it took setup from -113.9 to -84.6 ps, since the estimate is
+made again after it. The worst paths are the old classes: context 10's
+``busy`` into ``lane_row`` (-84.6 ps) and ``lane_line`` into the filter's
+``stage_repeat`` (-81.6 ps). The core_clk registers arrive from 391.6 to
+471.0 ps (mean 432.2 ps), the contexts from 391.6 to 461.2 ps and the filter
+entries from 413.9 to 471.0 ps. This global route was not taken to detailed
+routing in this record.
 
 Tool faults met
 ---------------

@@ -43,6 +43,7 @@ Run                                Contexts  Stage        WNS (ps)  TNS (ns)   H
 ``clock-tree-lane-copies``         12        clock tree   -73.8     -43.67     9.3   \-       \-     120,700    16,776
 ``clock-tree-slvt-copies``         12        clock tree   -51.9     -22.62     9.8   \-       \-     120,124    16,727
 ``clock-tree-slvt-swaps``          12        clock tree   -45.2     -0.28      9.6   \-       \-     117,100    16,272
+``global-route-slvt-swaps``        12        global route -84.6     -22.95     9.2   0        \-     118,712    16,413
 ================================== ========= ============ ========= ========== ===== ======== ====== ========== ============
 
 The records:
@@ -105,4 +106,5 @@ The records:
   that was tried and not kept.
 - ``clock-tree-slvt-buffers.rst``: clock arrivals per gate on the routed
   database, the filter's lane line copies and SLVT clock buffers judged
-  after the tree, and the threshold swaps moved to the tree stage.
+  after the tree, the threshold swaps moved to the tree stage, and the
+  global route of that flow.
