@@ -68,12 +68,27 @@ $(eval $(call flow_stage,4_cts.odb,cts_repair,$(FLOW_BUILD)/4_cts_tree.odb flow/
 $(eval $(call flow_stage,5_grt.odb,global_route,$(FLOW_BUILD)/4_cts.odb flow/corners.tcl flow/clock_groups.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,5_route.odb,detail_route,$(FLOW_BUILD)/5_grt.odb flow/corners.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,5_eco.odb,eco,$(FLOW_BUILD)/5_route.odb flow/eco_apply.tcl flow/extraction.tcl flow/corners.tcl $(FLOW_SDC)))
-$(eval $(call flow_stage,6_final.odb,final,$(FLOW_BUILD)/5_eco.odb flow/extraction.tcl flow/corners.tcl $(FLOW_SDC)))
+$(eval $(call flow_stage,6_final.odb,final,$(FLOW_BUILD)/5_eco_route.odb flow/extraction.tcl flow/corners.tcl $(FLOW_SDC)))
 
 # The detailed route and the ECO's route take most of the flow's time and
 # run alone, on more threads. Their results repeat at this count.
 ROUTE_THREADS ?= 12
-$(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_eco.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+
+# Routing ECO
+# A session that meets pins without an access point lists them and stops,
+# and the next one reroutes their nets too. Three sessions at most.
+$(FLOW_BUILD)/5_eco_route.odb: $(call flow_stamp,flow/eco_route.tcl flow/common.tcl flow/corners.tcl $(FLOW_BUILD)/5_eco.odb $(FLOW_SDC))
+	@mkdir -p $(FLOW_LOGS)
+	rm -f $(FLOW_BUILD)/5_eco_route_pins.txt
+	@for session in 1 2 3; do \
+	  log=$(FLOW_LOGS)/eco_route_$$session.log; \
+	  echo "$(FLOW_OPENROAD) flow/eco_route.tcl > $$log"; \
+	  /usr/bin/time -f "eco_route $$session: %e s" -a -o $(FLOW_LOGS)/times.txt \
+	    $(FLOW_OPENROAD) flow/eco_route.tcl > $$log 2>&1 && exit 0; \
+	  grep -q "pins without an access point" $$log || { tail -40 $$log; exit 1; }; \
+	done; \
+	echo "routing ECO: pins without an access point after three sessions"; exit 1
 
 # GDS
 # The platform's KLayout technology carries the layer map, and its LEF
@@ -110,7 +125,7 @@ $(FLOW_BUILD)/6_final.png: $(call flow_stamp,flow/snapshot.py $(FLOW_BUILD)/6_fi
 $(FLOW_BUILD)/6_final_wires.png: $(call flow_stamp,flow/snapshot.py $(FLOW_BUILD)/6_final.odb)
 	klayout -zz -r flow/snapshot.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd png_file=$@ -rd wires=1
 
-.PHONY: synth floorplan scan pdn bump-sources place cts global-route route eco final gds final-picture final-wires-picture
+.PHONY: synth floorplan scan pdn bump-sources place cts global-route route eco eco-route final gds final-picture final-wires-picture
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 scan: $(FLOW_BUILD)/2_scan.odb
@@ -121,6 +136,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 global-route: $(FLOW_BUILD)/5_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
+eco-route: $(FLOW_BUILD)/5_eco_route.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 final-picture: $(FLOW_BUILD)/6_final.png
