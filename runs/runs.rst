@@ -108,3 +108,6 @@ The records:
   database, the filter's lane line copies and SLVT clock buffers judged
   after the tree, the threshold swaps moved to the tree stage, and the
   global route of that flow.
+- ``eco-route-trial.rst``: a routing ECO with slew and hold buffers on the
+  routed database of ``d57a68e``, its pins without an access point, and
+  its first iteration. It did not finish, so it has no row.

@@ -126,10 +126,12 @@ Open (what the sign-off command judges as a miss is listed in
   -8.4 ps at FF (41 endpoints, from `scan_in[9]`), and 125 to 166 pins over
   the slew limit, on a few long or wide nets whose routed wires the repairs
   before the route underestimated. The ECO swaps thresholds only. A routing
-  ECO with slew and hold buffers in a session of its own (branch
-  `eco-route`) brought the flow's FF hold to +8.0 ps before routing, but the
-  router stopped on a pin without an access point (DRT-1231) and needed
-  about 40 GB, so it is not in the flow.
+  ECO with slew and hold buffers in a session of its own (`make eco-route`,
+  `flow/eco_route.tcl`) brought the flow's FF hold to +8.0 ps before
+  routing. Its router met pins without an access point (DRT-1231) twice,
+  then took 48 minutes and 47.8 GB for its first iteration over the whole
+  block, and it was stopped in the second, so the final stage does not read
+  it (`runs/eco-route-trial.rst`).
 - The prefetch rate has little margin (DR-24, fixed in the scheduler at
   `dfb5959`). Seeds 1 to 10 and the gate simulation's random starts give
   2,000 prefetches per 1,000 cycles with no idle port cycle, but ten of
