@@ -44,6 +44,7 @@ Run                                Contexts  Stage        WNS (ps)  TNS (ns)   H
 ``clock-tree-slvt-copies``         12        clock tree   -51.9     -22.62     9.8   \-       \-     120,124    16,727
 ``clock-tree-slvt-swaps``          12        clock tree   -45.2     -0.28      9.6   \-       \-     117,100    16,272
 ``global-route-slvt-swaps``        12        global route -84.6     -22.95     9.2   0        \-     118,712    16,413
+``route-slvt-swaps``               12        detailed     -80.2     -9.05      3.3   \-       0      118,712    16,413
 ================================== ========= ============ ========= ========== ===== ======== ====== ========== ============
 
 The records:
@@ -111,3 +112,6 @@ The records:
 - ``eco-route-trial.rst``: a routing ECO with slew and hold buffers on the
   routed database of ``d57a68e``, its pins without an access point, and
   its first iteration. It did not finish, so it has no row.
+- ``route-slvt-swaps.rst``: ``make signoff`` in a clean checkout of the
+  flow with SLVT clock buffers: route, ECO, the sign-off command with every
+  group and the own checks.

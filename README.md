@@ -59,9 +59,10 @@ sign-off command has run with every group on that database with the flow of
 
 ## Targets and results
 
-The design is **not signed off**. The figures below come from the routed
-current RTL (that of `dfb5959`) with the flow of `d57a68e`, unless a row
-names another commit. The whole sign-off command ran on that database in
+The design is **not signed off**. Rows that name `ed246cb` come from `make signoff`
+in a clean checkout of that commit, the current RTL with the flow of the
+repository (`runs/route-slvt-swaps.rst`). The other figures come from the routed
+current RTL (that of `dfb5959`) with the flow of `d57a68e`. The whole sign-off command ran on that database in
 both modes at the SS, TT and FF corners (`runs/signoff-routed-dr24.rst`):
 25 checks pass, including routing, DRC, LVS, parasitics, clocks, the gate
 simulation of the routed netlist, power and IR, and two stay open in
@@ -76,18 +77,18 @@ clocks had to be removed, which they now are.
 | Trigger-to-prefetch latency | at most 8 cycles | 8 | testbench `latency`, `5f894c0` |
 | Core clock at SS with 5% OCV, placed, current RTL | 909 ps, within 45 ps at placement | WNS -14.4 ps, one failing endpoint, ideal clocks | `runs/route-dr24.rst`, `dfb5959` |
 | Core clock at SS, current RTL after the tree and global route | no negative slack | flow of `dfb5959`: -53.4 ps after the tree, -131.7 ps (TNS -80.3 ns) after global route; flow at HEAD (SLVT tree, swaps after the tree): -45.2 ps and TNS -0.28 ns after the tree, not routed (open) | `runs/route-dr24.rst`, `dfb5959`; `runs/clock-tree-slvt-buffers.rst`, `cd9fc7c` |
-| Core clock at SS, current RTL routed | no negative slack | -178.9 ps (TNS -72.1 ns) after the route, -61.0 ps (TNS -7.29 ns, 420 endpoints) after the ECO's threshold swaps; most misses start at a context's `busy` register (open) | `runs/signoff-routed-dr24.rst`, `d57a68e` |
-| Hold, current RTL routed, every corner | no negative slack | -3.0 ps at SS, -6.0 ps at TT, -8.4 ps at FF (41 endpoints, from `scan_in[9]`), both modes (open) | `runs/signoff-routed-dr24.rst`, `d57a68e` |
-| Slew, current RTL routed | at most 320 ps | 125 pins over at SS, 122 at TT, 166 at FF, worst 544 ps (open) | `runs/signoff-routed-dr24.rst`, `d57a68e` |
+| Core clock at SS, current RTL routed | no negative slack | -111.3 ps (TNS -27.6 ns) after the route, -80.2 ps (TNS -9.05 ns, 508 endpoints) after the ECO's threshold swaps; worst from context 10's `busy` to `lane_line[113]` (open) | `runs/route-slvt-swaps.rst`, `make signoff` at `ed246cb` |
+| Hold, current RTL routed, every corner | no negative slack | +3.3 ps worst over SS, TT and FF, both modes | `runs/route-slvt-swaps.rst`, `ed246cb` |
+| Slew, current RTL routed | at most 320 ps | 45 pins over at SS, 41 at TT, 84 at FF, worst 424.7 ps (open) | `runs/route-slvt-swaps.rst`, `ed246cb` |
 | Clock port skew | at most 45.5 ps (core_clk) | 30.4 ps at SS; insertion 438.0 ps, skew 83.3 ps | `runs/signoff-routed-dr24.rst`, `d57a68e` |
 | Detailed routing | no violations | current RTL: 0 router violations, no antenna violation (3 h 12 min on twelve threads, peak 45.8 GB); freeze design: 0 router and 0 DRC violations | `runs/route-eco-dr24.rst`, `c9d211c`; `runs/signoff-routed.rst`, `a68ee8f` |
 | Placed cells | about 110,000 at 12 contexts (first estimate 50,000, corrected); sign-off size check | 110,831 placed and 118,034 routed with the trees and hold buffers (`dfb5959`); 121,222 routed (freeze); size check passes at 111,928 synthesized cells (freeze) | `runs/route-dr24.rst`, `runs/route-eco-dr24.rst`, `runs/signoff-routed.rst` |
 | Outline | 1.5:1 at 52% | core 250.29 x 166.86 um, die 256.77 x 171.18 um, 51.9% at the start | `make check-final`, `runs/signoff-routed.rst` |
-| SLVT share | at most 25% | 15.7% of 118,034 standard cells after the ECO | `make check-final`, `d57a68e` |
-| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | 0.74% VDD and 0.89% VSS at the workload's 64.7 mW; 0.91% VDD and 1.10% VSS at 1.25 times with each SRAM at its stated power | `runs/signoff-routed-dr24.rst`, `make ir-maps`, `d57a68e` |
+| SLVT share | at most 25% | 16.6% of 118,712 standard cells after the ECO | `make check-final`, `ed246cb` |
+| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | 0.78% VDD and 0.94% VSS at the workload's power; 0.96% VDD and 1.17% VSS at 1.25 times with each SRAM at its stated power | `runs/route-slvt-swaps.rst`, `make ir-maps`, `ed246cb` |
 | Hand-off views | the abstract's port timing equals the block's | within 0.01 ps at SS and FF on 1,178 figures; `core_rst_n` 27 ps pessimistic | `runs/signoff-routed-dr24.rst`, `make handoff-check`, `d57a68e` |
 | Scan shift through every chain | every chain shifts | 16 chains of 13,707 flops on the routed netlist | `make scan-shift`, `d57a68e` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the pending rows to remove; with them removed two checks stay open (slack, electrical) | `runs/signoff-routed-dr24.rst`, `d57a68e` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and electrical open; record failed on the figures of the earlier flow, since renewed with `--record --only slack,power` | `runs/route-slvt-swaps.rst`, `make signoff` at `ed246cb` |
 
 ## Status
 
@@ -118,9 +119,11 @@ Open (what the sign-off command judges as a miss is listed in
   registers over 35 to 55 ps more. SLVT clock buffers cut the insertion by
   81 ps after the tree and gained 22 ps of WNS there, and threshold swaps
   right after the tree's repair took its TNS from -13.2 to -0.28 ns
-  (`cd9fc7c`, `runs/clock-tree-slvt-buffers.rst`). That flow is now the
-  flow of the repository, but it has not been routed: the routed figures
-  above come from the flow of `d57a68e`. Filter copies of the lane lines made the tree stage's TNS
+  (`cd9fc7c`, `runs/clock-tree-slvt-buffers.rst`). Routed and signed in a
+  clean checkout (`ed246cb`), that flow gives -80.2 ps (TNS -9.05 ns, 508
+  endpoints) after the ECO, which swaps only 3,297 cells there, against
+  -61.0 ps with the flow of `d57a68e`, with hold met at every corner and
+  fewer slew misses (`runs/route-slvt-swaps.rst`). Filter copies of the lane lines made the tree stage's TNS
   worse and are not taken.
 - Hold and slew. Sign-off finds hold at -3.0 ps at SS, -6.0 ps at TT and
   -8.4 ps at FF (41 endpoints, from `scan_in[9]`), and 125 to 166 pins over
