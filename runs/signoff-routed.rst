@@ -32,7 +32,7 @@ lock, rebuilt       pass      the bump feed points equal the rebuilt ones
 design, bench       pass      12 runs; 1,000 records and 2,000 prefetches per 1,000 cycles, latency 8
 coverage            pass      99.8% of lines, 99.3% of branches
 mutants             pass      93% of all, 95% of control; survivors 4, 23 and 92
-size, structure     pass      111,928 synthesized cells; 34 unread inputs listed
+size, structure     pass      111,928 synthesized cells without the ten macros, 34 unread inputs listed
 crossings, equiv    pass      334 crossings; equivalence with scan held off
 rtl                 pass      3 of 42,436 compare points on 20,000 random cycles
 placement, macros   pass
