@@ -92,7 +92,7 @@ each run is given in the Runs table.
      - Line selection at the east side of the replay band. The filter and bounds compares take the cycle after selection, which the port register shares, and the trigger path keeps its spare edge.
      - placed timing, ``latency``
    * - DR-15
-     - After the program leaves a replayed stream, pacing keeps releasing rows at the demand rate, so the context neither reaches wp nor falls behind, and sixteen such streams hold every context.
+     - After the program leaves a replayed stream, pacing keeps releasing rows at the demand rate, so the context neither reaches wp nor falls behind, and twelve such streams hold all the contexts.
      - high
      - A context ends after eight rows released with no confirming hit. BREAK writes a stream-break record, which ends a context that reads it.
      - ``streams``
