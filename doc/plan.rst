@@ -268,8 +268,8 @@ clock_gate            ASAP7 ICG wrapper
 sync_cell, reset_sync two-flop synchronizer and core reset synchronizer
 ===================== ===============================================================
 
-``NUM_CONTEXTS`` sizes the block between 12 and 20. It is set from the placed
-cell count (see Sizes and margins).
+The scheduler holds ``NUM_CONTEXTS`` replay contexts, 12 in this block (see
+Context count).
 
 The history serves three reads a cycle from different banks, but not from the
 bank being written. With one miss per cycle each record can hold a single line,
