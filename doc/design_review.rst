@@ -142,32 +142,32 @@ each run is given in the Runs table.
      - The idle port cycles were counted by reason. They end stretches in which the contexts supply fewer than two lines a cycle, because a possible trigger dropped the grants on history ports 0 and 1 even when the trigger did not read, and the dropped contexts then lost their next read as well. Ports 0 and 1 now lose their grants only to a trigger read, and a context whose grant may be dropped sits out that cycle's arbitration. Seeds 1 to 10 and random starts 1 to 3 give 2,000, and seeds 1 to 400 average 1,999.97 with ten runs at 1,997 or 1,999, so the rate still has no margin on every stimulus.
      - ``workload`` on seeds 1 to 10 and random starts 1 to 3, with the idle reasons of ``make bench`` (Workload idle port cycles by reason)
    * - DR-25
-     - After the clock trees, the contexts' and the recorder regions' clock gates missed setup by up to 195 ps at the slow corner: each gate is clocked about 200 ps ahead of its registers, and its enable came through the lookup, the span check or the 42-bit region compare.
+     - After the clock trees, the clock gates of the contexts and the recorder regions missed setup by up to 195 ps at the slow corner. Each gate is clocked about 200 ps ahead of its registers, and its enable came through the lookup, the span check or the 42-bit region compare.
      - high
-     - Each gate's enable is a shallow superset formed from registers: a context's gate is open while it is active or the first free context in a cycle with a qualified lookup, and a region's gate on a MISS in the ingress register for an open entry or the tail; the registers keep their exact load terms. Assertions ``prepare_within_gate`` and ``gate_covers_writes`` check that no write falls outside the enable.
-     - every run of ``make bench`` (assertions and the gate checks of ``tb/gate_checks.sv``), run ``placement-shallow-enables``
+     - Each enable is formed from registers through little logic. A context's gate is open while the context is active, or while it is the first free context in a cycle with a qualified lookup. A region's gate is open on a MISS in the ingress register for an open entry or the tail. The registers keep their load terms, and two assertions (``prepare_within_gate``, ``gate_covers_writes``) check that no write falls outside the enable.
+     - ``make bench`` with its assertions and clock-gate checks, run ``clock-tree-shallow-enables``
    * - DR-26
-     - The history read into the contexts' count registers missed setup by 56.7 ps after placement and by 170 ps after the trees: the counts without the opening line masked the record's lines by the decoded offset and then counted them in a chain.
+     - The history read into the contexts' count registers missed setup by 56.7 ps after placement and by 170 ps after the trees. The counts without the opening line masked the record's lines by the decoded offset and then counted them in a chain.
      - medium
-     - The counts come from a balanced tree of four-line groups giving at least one, two or three lines, with the opening line's own bit read beside it, so the counts without it are a final choice among the three.
+     - The counts come from a balanced tree of four-line groups that gives at least one, two or three lines. The opening line's bit is read beside the tree, and the counts without that line are a final choice among the three.
      - ``workload``, ``contexts``, run ``placement-shallow-enables``
    * - DR-27
-     - After the trees and global route the history read into the contexts missed setup by up to 190 ps at SS. The data path alone was about 933 ps against the 909 ps period: SRAM read 240 ps, wire to the bank multiplexer about 100 ps and about 590 ps of logic (count tree, first-record compare and the buffer update), before any skew.
+     - After the trees and global route, the history read into the contexts missed setup by up to 190 ps at SS. Before any skew, the data path alone took about 933 ps against the 909 ps period. The SRAM read took 240 ps, the wire to the bank multiplexer about 100 ps, and the count tree, the first-record compare and the buffer update about 590 ps.
      - high
-     - A footprint record's type gives its line count (01 one line, 11 two, 00 three or more), formed by the recorder when it writes the record, so no count runs on the read data. The first-record check compares the record in the scheduler, beside the bank multiplexer, against a copy of the trigger's line registered with the read, and sends one bit. The trigger line is cleared at the context's registered offset. The plan budgets the logic after the SRAM output at about half the period.
-     - ``workload``, ``streams``, ``index``, ``contexts``; the clock-tree and global-route run of the changed RTL
+     - The recorder writes each footprint record's line count into its type field, and no count runs on the read data. The first-record check moves into the scheduler (DR-28). The trigger line is cleared at the context's registered offset. The logic after the SRAM output is budgeted at about half the period.
+     - ``workload``, ``streams``, ``index``, ``contexts``, runs ``clock-tree-read-stage`` and ``global-route-read-stage``
    * - DR-28
-     - Review of DR-27: with the count tree gone, the path into ``check_failed`` (region and offset compare in each context) stays at about -173 ps, so the change alone does not close the read.
+     - The path into ``check_failed`` (the region and offset compare in each context) does not pass through the count tree, and it missed by about 173 ps after the same global route. The change of DR-27 alone therefore does not close the read.
      - high
-     - The compare moved to the scheduler beside the bank multiplexer (see DR-27), against a line registered from the lookup or from the granted context.
-     - the clock-tree and global-route run of the changed RTL
+     - The compare is made in the scheduler beside the bank multiplexer, against a copy of the trigger's line registered with the read from the lookup or from the granted context. Only the one-bit result goes to the contexts.
+     - runs ``clock-tree-read-stage`` and ``global-route-read-stage``
    * - DR-29
-     - Review of DR-27: the context still took only type 01 as a footprint, so a first record of two or more lines failed its check and any later one ended the stream.
+     - The context still took only type 01 as a footprint, so a first record of two or more lines failed its check and any later one ended the stream.
      - high
      - Every type except 10 is a footprint. The scheduler decodes the stream-break type once per port and the contexts take that bit.
      - ``streams``, ``workload``, ``pacing``
    * - DR-30
-     - Review of DR-27: after a failed first-record check whose record lacks the trigger offset's bit, the loaded lines count one more than the registered counts, and the ``count_matches_lines`` assertion stops the run, although no line reaches a port.
+     - After a failed first-record check whose record lacks the trigger offset's bit, the loaded lines count one more than the registered counts, and the ``count_matches_lines`` assertion stops the run, although no line reaches a port.
      - medium
      - The assertion holds only for a context whose check has not failed, which is the only case in which its lines are offered.
-     - ``workload``, ``wrap`` and ``contexts``, which each stopped on the assertion without the qualification
+     - ``workload``, ``wrap``, ``contexts``
