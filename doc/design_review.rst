@@ -22,12 +22,12 @@ each run is given in the Runs table.
      - Fix
      - Covered by
    * - DR-1
-     - Rows of 40 demand lines and a window of 2. Row r+3 waited for row r+1's own count, already reached, so the rest of the stream was released at once.
+     - Rows of 40 demand lines and a window of 2. Row r+3 waited only for the count of row r+1, which had already been reached, and the rest of the stream was released at once.
      - high
      - The threshold accumulates the counts of rows r to r+k-W.
      - ``pacing``
    * - DR-2
-     - A stream indexed at slot 100 recurs 3000 records later. The stale hit started nothing and, being a hit, inserted nothing, so the stream was never indexed again.
+     - A stream indexed at slot 100 recurs 3000 records later. The stale hit started nothing and, being a hit, inserted nothing, and the stream was not indexed again.
      - high
      - A hit on a pointer that is not live counts as a miss for the stream-start rule, and that way is rewritten.
      - ``wrap``, ``index``
@@ -39,17 +39,17 @@ each run is given in the Runs table.
    * - DR-4
      - Trigger L opened while regions A to D were open. The index stored wp, but L's record went four slots later, so replay began with four stale records.
      - high
-     - Regions close in opening order and the index stores the slot of the trigger's own region.
+     - Regions close in opening order and the index stores the slot of the region that the trigger opened.
      - ``streams``
    * - DR-5
-     - A stream indexed every 16 records was triggered again at each entry until every context walked the same stream.
+     - A stream indexed every 16 records was triggered again at each entry until all contexts walked the same stream.
      - high
      - A hit inside an active context's span starts nothing and confirms that context. The span runs from the latest confirmed pointer, not the read pointer, because demand runs behind the reads.
      - ``streams``
    * - DR-6
      - In a loop the context runs ahead of demand while wp moves with demand, so it read records before they were written.
      - high
-     - No read at or beyond wp, nor of the row still being built. Reaching wp, or falling 2048 behind, ends the stream.
+     - A context reads nothing at or beyond wp, nor the row still being built. Reaching wp, or falling 2048 behind, ends the stream.
      - ``wrap``
    * - DR-7
      - With a synchronizer on the AHB reset, the first transfer after reset completed with OKAY while the slave was still in reset, and was lost.
@@ -59,37 +59,37 @@ each run is given in the Runs table.
    * - DR-8
      - A core reset alone reloaded the credit counters to 8 while the L2 still held six requests, and its queue overflowed.
      - high
-     - ``core_rst_n`` also resets the L2's request queues, stated in the interface specification and modelled by the testbench.
+     - ``core_rst_n`` also resets the L2's request queues, as the interface specification states and the testbench models.
      - ``credits``, ``resets``
    * - DR-9
      - A core reset left the core at reset values while CONTROL read REPLAY, and an AHB reset mid-handshake changed the held data while the core captured it.
      - high
-     - A separate crossing register that is never reset, only request and acknowledge reset, and the whole configuration sent again after either side leaves reset.
+     - The configuration crosses in a separate register that is not reset, and only the request and acknowledge are reset. The whole configuration is sent again after either side leaves reset.
      - ``resets``
    * - DR-10
      - Bounds applied only to recording, and a bound written one word at a time was briefly 0x1_FFFF_FFFF.
      - high
-     - Every expanded line is checked against both bounds, and both words take effect when the upper word is written.
+     - Each expanded line is checked against both bounds, and both words take effect when the upper word is written.
      - ``bounds``
    * - DR-11
      - The bank rows did not fit a third of the core, and the 84 um index did not fit the southern half.
      - high
-     - West, bank and east regions of about 58, 88 and 58 um, and the index from the south edge up to about 84 um.
+     - The core is split into west, bank and east regions of about 58, 88 and 58 um, and the index stands from the south edge up to about 84 um.
      - floorplan at first placement
    * - DR-12
      - Sign-off added the stated SRAM power to the 3.1 mW that the kit's Liberty already charges, 45.6 mW against 14.7.
      - high
-     - A run-time copy of each SRAM view with internal and leakage power set to zero.
+     - Sign-off reads a run-time copy of each SRAM view with internal and leakage power set to zero.
      - power report at sign-off
    * - DR-13
      - The context count and the outline came from the synthesis count, missing about 6,600 hold and scan cells.
      - medium
-     - Cells counted at the first synthesis and placement, the context count set from the placed count.
+     - Cells are counted at the first synthesis and placement, and the context count is set from the placed count.
      - runs table
    * - DR-14
      - Registering the filter's lookup buses would spend the spare cycle of the trigger path.
      - medium
-     - Line selection at the east side of the replay band. The filter and bounds compares take the cycle after selection, which the port register shares, and the trigger path keeps its spare edge.
+     - Line selection sits at the east side of the replay band. The filter and bounds compares take the cycle after selection, which the port register shares, and the trigger path keeps its spare edge.
      - placed timing, ``latency``
    * - DR-15
      - After the program leaves a replayed stream, pacing keeps releasing rows at the demand rate, so the context neither reaches wp nor falls behind, and twelve such streams hold all the contexts.
@@ -102,24 +102,24 @@ each run is given in the Runs table.
      - The trigger line is removed from the first record, and the records at P and P+1 are read together, so the first useful line is taken at edge 7 (edge 8 since DR-22).
      - ``latency``, ``streams``
    * - DR-17
-     - A stream that starts in slot 7 released its second row only after the first row's full count, so every later row was about 70 lines late.
+     - A stream that starts in slot 7 released its second row only after the first row's full count, and each later row was about 70 lines late.
      - medium
      - The first row's count is scaled by the part of the row that the stream uses, (8 - s) / 8.
      - ``pacing``
    * - DR-18
      - With one line per record, two history reads a cycle only match two prefetches a cycle, so any lost read lowers the sustained rate for good.
      - high
-     - Three reads a cycle from different banks, and the rate is measured after the history has been rewritten at one record a cycle.
+     - The history serves three reads a cycle from different banks, and the rate is measured after the history has been rewritten at one record a cycle.
      - ``workload``
    * - DR-19
      - CONTROL written IDLE then REPLAY within one handshake reached the core as REPLAY only, and the old streams kept running.
      - medium
-     - Every write of IDLE or RECORD sets a flush request that is held until delivered and frees every context.
+     - Each write of IDLE or RECORD sets a flush request, which is held until delivered and frees all contexts.
      - ``states``
    * - DR-20
-     - Two selection lanes supplied exactly the two lines a cycle that the ports drain, so every repeat that the filter dropped was lost for good, and the workload run gave 1,935 prefetches per 1,000 cycles.
+     - Two selection lanes supplied no more than the two lines a cycle that the ports drain. Each repeat that the filter dropped was therefore lost for good, and the workload run gave 1,935 prefetches per 1,000 cycles.
      - high
-     - A third selection lane, three filter lookups and inserts a cycle, and a queue that takes three lines a cycle and keeps a backlog of 10 to 12. The filter's entries each get a clock gate, which saves their hold multiplexers.
+     - A third selection lane is added, with three filter lookups and inserts a cycle and a queue that takes three lines a cycle and keeps a backlog of 10 to 12. The filter's entries each get a clock gate, which saves their hold multiplexers.
      - ``workload``
    * - DR-21
      - With the queue's backlog under full load, a new stream's first line reaches the L2 about five edges later than when the block is idle, and most triggers in the workload run take more than 8 cycles.
@@ -139,7 +139,7 @@ each run is given in the Runs table.
    * - DR-24
      - The workload run reaches 2,000 prefetches per 1,000 cycles on its default seed only. On seeds 1, 3, 5 and 6 it gives 1,995 to 1,999, and over 80 seeds the mean is 1,998.2, so the rate of two lines a cycle has no margin.
      - medium
-     - The idle port cycles were counted by reason. They end stretches in which the contexts supply fewer than two lines a cycle, because a possible trigger dropped the grants on history ports 0 and 1 even when the trigger did not read, and the dropped contexts then lost their next read as well. Ports 0 and 1 now lose their grants only to a trigger read, and a context whose grant may be dropped sits out that cycle's arbitration. Seeds 1 to 10 and random starts 1 to 3 give 2,000, and seeds 1 to 400 average 1,999.97 with ten runs at 1,997 or 1,999, so the rate still has no margin on every stimulus.
+     - The idle port cycles were counted by reason. They end stretches in which the contexts supply fewer than two lines a cycle, because a possible trigger dropped the grants on history ports 0 and 1 even when the trigger did not read, and the dropped contexts then lost their next read as well. Ports 0 and 1 now lose their grants only to a trigger read, and a context whose grant may be dropped sits out that cycle's arbitration. Seeds 1 to 10 and random starts 1 to 3 give 2,000, and seeds 1 to 400 average 1,999.97 with ten runs at 1,997 or 1,999, so the rate still has no margin on all stimuli.
      - ``workload`` on seeds 1 to 10 and random starts 1 to 3, with the idle reasons of ``make bench`` (Workload idle port cycles by reason)
    * - DR-25
      - After the clock trees, the clock gates of the contexts and the recorder regions missed setup by up to 195 ps at the slow corner. Each gate is clocked about 200 ps ahead of its registers, and its enable came through the lookup, the span check or the 42-bit region compare.
@@ -164,7 +164,7 @@ each run is given in the Runs table.
    * - DR-29
      - The context still took only type 01 as a footprint, so a first record of two or more lines failed its check and any later one ended the stream.
      - high
-     - Every type except 10 is a footprint. The scheduler decodes the stream-break type once per port and the contexts take that bit.
+     - Any type other than 10 is a footprint. The scheduler decodes the stream-break type once per port and the contexts take that bit.
      - ``streams``, ``workload``, ``pacing``
    * - DR-30
      - After a failed first-record check whose record lacks the trigger offset's bit, the loaded lines count one more than the registered counts, and the ``count_matches_lines`` assertion stops the run, although no line reaches a port.
