@@ -45,8 +45,8 @@ Bits    Field   Meaning
 [41:0]  region  region address, line[45:4]
 [57:42] lines   footprint, bit n set for offset n
 [61:58] first   offset of the line that opened the region
-[63:62] type    footprint of 01 one line, 11 two lines, 00 three or more;
-                10 stream break
+[63:62] type    01 one line, 11 two lines, 00 three or more lines (all
+                footprints), 10 stream break
 ======= ======= ==========================================================
 
 The type of a footprint record gives its line count, which the recorder
@@ -362,12 +362,12 @@ prepared. A free context clocked without a prepare changes no state that the
 prepare does not load again, and it stays inactive. The enable of the first
 free context must not reduce to a constant. Context 0 is the first free one
 whenever it is free, and an enable of "active or first free" is always true
-there. Such an enable leaves a gate that passes every edge and that the timer
+there. Such an enable leaves a gate that passes all edges and that the timer
 treats as never opening.
 
 A recorder region's gate is open when the ingress register holds a MISS,
 before the bounds check, and the entry is open or is the tail. The registers
-of the region then load or add a line on the exact terms. A filter entry's gate
+of the region then load or add a line on the same terms as without the gate. A filter entry's gate
 follows a register that marks the entries which the pending lines replace,
 decoded a cycle ahead from the verdict and the next fill pointer. Each
 of the first two rules has an assertion that no write falls outside the
@@ -608,13 +608,13 @@ the bench reaches the design only through its ports.
 ========== ====================================================================
 Run        What it checks
 ========== ====================================================================
-workload   recording and replay together at full load, every context busy:
-           records and prefetches per 1,000 cycles over 4,096 cycles
+workload   records and prefetches per 1,000 cycles over 4,096 cycles of
+           recording and replay at full load, with all contexts busy
 latency    first useful prefetch at most 8 edges after an uncontended trigger,
-           from every starting slot
+           from each starting slot
 pacing     the accumulated thresholds and the first row's scaling, two
            streams paced together in contexts 9 and 10 with the edge at
-           which every row's first and last lines reach the L2, and a
+           which each row's first and last lines reach the L2, and a
            stream of zero-count rows in context 6 whose releases wait only
            for its window-table reads
 resets     each reset alone, in mid-traffic and in mid-handshake, and a
@@ -628,23 +628,23 @@ credits    credits at zero, a credit error, a core reset with requests
            outstanding, and the queue's offer with one line queued (DR-23)
 bounds     a bound written one word at a time, lines on and beside the edges,
            bounds lowered in mid-replay
-ahb_map    every register, reset values, responses and unused bits
+ahb_map    all registers, reset values, responses and unused bits
 streams    the context count, covered hits, BREAK and stream-break records,
-           repeated lines, two contexts on one program, and in every context
+           repeated lines, two contexts on one program, and in each context
            a stream-break record behind the trigger's pair with footprints
            after it, from a trigger at an even and at an odd edge
 index      the sweep, the way choice, back-to-back inserts, skipped lookups
-contexts   every context paced at once, every context waiting at the
-           write pointer beside a row of full footprints and then sending
-           every line of the row released at the end, and in every context
-           a first pair of exactly three lines in one entry, two of them
-           taken at once, with no line left unsent
+contexts   all contexts paced at once, all contexts waiting at the write
+           pointer beside a row of full footprints and then sending all
+           lines of the row released at the end, and in each context a
+           first pair of three lines in one entry, two of them taken at
+           once, with no line left unsent
 ========== ====================================================================
 
 Where the interface leaves an order or a cycle free, the bench accepts any.
 The pacing run's pair is the exception. The order in which two contexts share
 the lanes is free, but a context that takes one of its lines must offer the
-next one in the following cycle, and only exact edges show a context that
+next one in the following cycle, and only pinned edges show a context that
 skips a cycle. Its edges are those of the RTL when the case was written. A
 change to the replay pipeline or to the priority of the selection therefore
 moves them, and the failure message gives the edges seen.
@@ -668,7 +668,7 @@ contexts.
 ``make bench`` (``tb/run.sh``) builds the bench with the RTL's assertions and
 binds two files into the RTL that the sign-off command leaves out. The first
 holds the clock-gate checks (``tb/gate_checks.sv``). The second,
-``tb/idle_reasons.sv``, gives a reason for every cycle of the workload's
+``tb/idle_reasons.sv``, gives a reason for each cycle of the workload's
 steady window in which an L2 port holds a credit and sends nothing. It names
 the queue offering only its head line, or a selection stopped or short two
 cycles before. Otherwise, because the queue's backlog takes up every supply
