@@ -367,11 +367,11 @@ treats as never opening.
 
 A recorder region's gate is open when the ingress register holds a MISS,
 before the bounds check, and the entry is open or is the tail. The registers
-of the region then load or add a line on the same terms as without the gate. A filter entry's gate
-follows a register that marks the entries which the pending lines replace,
-decoded a cycle ahead from the verdict and the next fill pointer. Each
-of the first two rules has an assertion that no write falls outside the
-gate's enable.
+of the region then load or add a line on the same terms as without the
+gate. A filter entry's gate follows a register that marks the entries which
+the pending lines replace, decoded a cycle ahead from the verdict and the
+next fill pointer. Each of the first two rules has an assertion that no
+write falls outside the gate's enable.
 
 History read stage
 ~~~~~~~~~~~~~~~~~~
