@@ -138,7 +138,7 @@ Offset Register             Type Reset        Fields
 0x04   STATUS               RO   0x0000_0008  [1:0] live state, [2] SWEEP_DONE, [3] CORE_IN_RESET,
                                               [4] CREDIT_ERROR, [5] CONFIG_BUSY, [6] SNAPSHOT_BUSY
 0x08   WINDOW_SIZE          RW   0x0000_0002  [3:0] rows released at a trigger, 1 to 15
-0x0C   SNAPSHOT             RW   0x0000_0000  write: take a counter snapshot; read: [0] SNAPSHOT_BUSY
+0x0C   SNAPSHOT             RW   0x0000_0000  write takes a counter snapshot, read gives [0] SNAPSHOT_BUSY
 0x10   BOUND_LOW_LO         RW   0x0000_0000  [31:0] lower bound, line bits [31:0]
 0x14   BOUND_LOW_HI         RW   0x0000_0000  [13:0] lower bound, line bits [45:32]
 0x18   BOUND_HIGH_LO        RW   0xFFFF_FFFF  [31:0] upper bound, line bits [31:0]
@@ -198,20 +198,20 @@ Where requests meet
 Case                                       Outcome
 ========================================== ==============================================================
 record write and a context read on one     The write wins. The read is made in a later cycle. A context
-bank                                       never reads the slot being written, because it reads only
+bank                                       does not read the slot being written, because it reads only
                                            below ``wp``.
 insert and a lookup on one index set       The insert's write takes the cycle, and the miss whose lookup
                                            falls in it is not looked up (LOOKUPS_SKIPPED). Lookups in later
                                            cycles see the inserted way.
 two inserts to one set in consecutive      A miss whose index read came before the previous insert's write
-cycles                                     makes no insert, so the second insert never works from stale
+cycles                                     makes no insert, so the second insert does not work from stale
                                            data. The row's stream start stays available to later misses.
 two or three lanes on one line             The oldest lane is kept and the later ones are dropped as
                                            filtered.
 filter compare and filter insert in        The filter decides over two cycles. In the first, a line is
 consecutive cycles                         compared with the 64 entries, with the lines kept in that cycle
                                            and the cycle before, which are not yet written into the
-                                           entries, and with the older lanes of its own cycle. Its verdict
+                                           entries, and with the older lanes of the same cycle. Its verdict
                                            follows in the second cycle. A line that comes one cycle behind
                                            an equal kept line is therefore dropped, and every line is
                                            compared with at least the 64 lines kept most recently before it.
