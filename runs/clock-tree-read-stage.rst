@@ -1,19 +1,20 @@
 Clock trees and global route with the new history read stage
 ============================================================
 
-Made from the RTL of ``8a4cf02`` (line counts in the record type, the
-first-record check beside the banks, the filter's replace mask from a
-register; DR-27 to DR-30) with the flow of ``45c1d94`` (measured balancing
-of the gated branches, SRAM clocks fed by arrival, a bounded setup repair,
-the TT corner in every repair, chain ends on ungated registers and a buffer
-at every scan port), on four threads. The setup repair after the tree was
-first run with a tenth of the failing endpoints in each pass: it ran for
-over 50 minutes at three corners without printing a second line, and was
-stopped. With the worst endpoint only in each of 20 passes (``648d3f1``) it
+Made from the RTL of ``8a4cf02`` (DR-27 to DR-30) with the flow of
+``45c1d94``, on four threads. The RTL carries the line counts in the record
+type, makes the first-record check beside the banks and takes the filter's
+replace mask from a register. The flow balances the gated branches by
+measured arrival, feeds the SRAM clocks by arrival, bounds the setup repair,
+includes the TT corner in each repair, ends the chains on ungated registers
+and buffers each scan port. The setup repair after the tree was first run
+with a tenth of the failing endpoints in each pass. It ran for over 50
+minutes at three corners without printing a second line, and was stopped. With the worst endpoint only in each of 20 passes (``648d3f1``) it
 took 206 s. A second tree run on the same placement added the scan chains'
 regrouping by clock leaf (``648d3f1``), in a copy of the build folder.
-Timing is from the flow's own reports: placement parasitics after the tree,
-global-route parasitics after global route, slow corner for setup.
+Timing is from the flow's reports at the slow corner for setup, on
+placement parasitics after the tree and on global-route parasitics after
+global route.
 
 Results
 -------
@@ -51,20 +52,21 @@ tree stage's report, placement parasitics)::
    ahb_hclk all                 516    208.5    213.7    217.2      8.7
 
 Before the balancing the free registers' mean was 467.0 ps and the gated
-registers' 447.7 ps; the stage took one delay buffer out of the free trunk
+registers' 447.7 ps. The stage took one delay buffer out of the free trunk
 and moved 54 of the 76 gates, which left 445.2 and 453.1 ps. All registers
 of ``core_clk`` now arrive from 415.6 to 494.2 ps (440.7 to 584.9 ps in the
 previous record) and the SRAMs at 444 to 471 ps (540 to 564 ps). The port
 registers lie within 21 ps of their mean, against the 45 ps that sign-off
-allows. At global route the estimate moves every group up by about 18 ps
+allows. At global route the estimate moves each group up by about 18 ps
 and the SRAMs' spread grows to 44 ps.
 
 The history read no longer binds. The worst paths after the tree and after
 global route run from a context's ``buffered_one`` register through the line
 selection into the lane registers (-39.5 ps, -118.6 ps). On the worst one
 the context is clocked at 478 ps and the lane register at 388 ps (early,
-with the 5% derate), and 811 ps of it is data: the find-first-three over
-12 contexts, the lane select's fan-out to 46 bits and a 52 ps wire.
+with the 5% derate), and 811 ps of it is data. The data runs through the
+find-first-three over 12 contexts and the lane select's fan-out to 46 bits,
+with a 52 ps wire.
 
 Failing endpoints after global route, by start and end (placement
 parasitics on the global-routed database, 1,316 endpoints)::
@@ -77,33 +79,33 @@ parasitics on the global-routed database, 1,316 endpoints)::
     48  history SRAM -> context line buffers
     42  ingress line register -> recorder write data
 
-The line selection and its takes are now the class to fix: the selection
-of one cycle decides both the lanes and every context's buffer update, and
+The line selection and its takes are now the class to fix. The selection
+of one cycle decides both the lanes and each context's buffer update, and
 it spans the contexts, which are spread over most of the bank band. The
 filter's compare into the verdict stage, the worst path of the routed freeze
 design, is down to two endpoints.
 
 Scan chains by clock leaf. Regrouping each chain's flops by the clock net
 at their clock pin put 11,309 of 13,691 links within one leaf and cut the
-scan links' hold misses from 1,748 to 655; the hold buffers after the tree
+scan links' hold misses from 1,748 to 655. The hold buffers after the tree
 fell from 5,528 to 2,658 and the hold repair from 2,932 s to 900 s. The
-SRAM inputs (309 misses before repair) remain the second cause: each
-fakeram input needs about 50 ps of hold at every corner.
+SRAM inputs (309 misses before repair) remain the second cause, because
+each fakeram input needs about 50 ps of hold at all corners.
 
 With the chains regrouped, the worst path after global route is instead
-the first-record check: bank 7 into a context's ``check_failed``
+the first-record check, from bank 7 into a context's ``check_failed``
 (-132.3 ps). Bank 7 is clocked at 496 ps, the latest of the SRAMs (456 to
 496 ps at global route, against a register mean of 468 ps), the context at
 405 ps, and after the SRAM's 240 ps the path spends 105 ps on the wire from
 bank 7 to the bank multiplexer, 90 ps in an OR4 driving 17 fF at a 149 ps
 slew, and 350 ps in the compare, its broadcast and the context's gate. The
 SRAM feed is chosen by the arrival of the feeding net plus an assumed
-45 ps for the SRAM's own buffer and wire; at global route that buffer
-takes more, and the nets within reach of bank 7 arrive late. The next tree
+45 ps for the SRAM's buffer and wire. At global route that buffer takes
+more, and the nets within reach of bank 7 arrive late. The next tree
 run measures each SRAM's arrival after hanging it and moves a late one to
 an earlier net. The totals of the two runs are close (-54.8 and
 -53.1 ns), and the regrouped chains save 3,142 cells, so the regrouping
 stays.
 
-Not run: detailed routing of either tree, since setup at global route
-misses by over 100 ps; the ECO stage on this design.
+Neither tree was taken to detailed routing, since setup at global route
+misses by over 100 ps, and the ECO stage was not run on this design.
