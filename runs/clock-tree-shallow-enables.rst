@@ -5,7 +5,7 @@ Made from the placement of ``placement-shallow-enables.rst`` with
 ``flow/cts.tcl`` and ``flow/global_route.tcl`` as of that record's commit, on
 four threads (``make global-route FLOW_THREADS=4``), beside the detailed
 route of the freeze design. A first try of the tree stage was stopped by the
-kernel's out-of-memory killer while the mutant run compiled; the second ran
+kernel's out-of-memory killer while the mutant run compiled. The second ran
 alone with the router. Timing is at the slow corner for setup and the fast
 corner for hold, both loaded in one session.
 
@@ -37,20 +37,20 @@ registers::
    -172.6 ps  u_history_buffer.gen_bank[7] -> gen_context[11].u_context.check_failed
 
 On the worst path the SRAM is clocked at 549 ps and the context register at
-419 ps (early arrival with the 5% derate), so 130 ps of the miss is skew; the
-read (240 ps), its wire to the bank multiplexer (103 ps) and 590 ps of logic
-through the count tree and the context's count update take the rest. The
+419 ps (early arrival with the 5% derate), and 130 ps of the miss is skew.
+The read (240 ps), its wire to the bank multiplexer (103 ps) and 590 ps of
+logic through the count tree and the context's count update take the rest. The
 SRAMs hang two levels above the nearest register leaf and arrive at 540 to
 564 ps, against a register mean of 515 ps. The contexts sit behind their
-own gates; in the freeze design's global-routed database, read by hand with
+gates. In the freeze design's global-routed database, read by hand with
 placement parasitics, each context's registers averaged 495 to 537 ps
 against 520 ps over all registers, and this path's register is at the early
 end of its context.
 
-One trial followed, stopped and not kept: the SRAM clock buffers fed four
-tree levels above the nearest register leaf instead of two, and a setup
-repair after the electrical repair bounded to 20 passes on the worst paths
-(``repair_timing -setup -repair_tns 0 -max_passes 20``). The repair went
+One trial followed, which was stopped and not kept. It fed the SRAM clock
+buffers four tree levels above the nearest register leaf instead of two, and
+ran a setup repair after the electrical repair, bounded to 20 passes on the
+worst paths (``repair_timing -setup -repair_tns 0 -max_passes 20``). The repair went
 from -154.9 to -134.9 ps in its 20 passes and then printed nothing for 15
 minutes, so it was stopped before the global route.
 
@@ -72,13 +72,12 @@ Hold buffers after global route        6,546           7,034
 ====================================== =============== ===============
 
 After the tree the worst path was the index pointer into a context's fetch
-window (-138.5 ps); after global route it was the history's bank-select
+window (-138.5 ps). After global route it was the history's bank-select
 register into the contexts' check (-179.5 ps), then a read-valid register
 into a context's row field (-167.6 ps). The worst slack gained 10.6 ps but
-the total lost 44 ns; which paths lost it was not broken down.
+the total lost 44 ns, and the paths that lost it were not broken down.
 
-What this says for the next run: moving the SRAM clocks alone does not
-pay (second trial); the paths into the contexts need their registers'
-clock brought toward the rest, that is balancing the gated branches against
-the free ones, and the flow needs a setup repair after the tree that ends
-in bounded time.
+Moving the SRAM clocks alone therefore does not pay (second trial). For the
+next run, the clock of the context registers must be brought toward the
+rest by balancing the gated branches against the free ones, and the flow
+needs a setup repair after the tree that ends in bounded time.
