@@ -62,12 +62,13 @@ slack by 70%. The trial is therefore not taken, and its global route was
 stopped. A later attempt would have to hold the free registers at or
 before the contexts' target, not pad them with everything else.
 
-With the committed tree, most classes have under 12 ps of mean skew, so
-they are logic depth rather than clock spread: the line selection's takes
-into every context's buffers, the demand and count updates of the deficits,
-and the ingress line's region compare. The single worst path is the
-PREFETCHES_ISSUED event counter, whose 32-bit adder ran through 24 cells;
-``d187617`` rebuilds the counters' carries as a log-depth AND (see below).
+With the committed tree, most classes have under 12 ps of mean skew, and
+their misses come from logic depth rather than clock spread. They are the
+line selection's takes into the contexts' buffers, the demand and count
+updates of the deficits, and the ingress line's region compare. The single
+worst path is the PREFETCHES_ISSUED event counter, whose 32-bit adder ran
+through 24 cells. ``d187617`` rebuilds the counters' carries as a log-depth
+AND (see Event counters).
 
 Event counters
 --------------

@@ -3,9 +3,9 @@ Detailed route with M2 and M3 in reserve
 
 Made from the freeze design (RTL of ``306fb71``) with the global route of
 ``flow/global_route.tcl`` as of ``202e205`` (M2 adjustment 0.5, M3 0.4, 0.25
-above; the database is the trial of ``detail-route-first.rst``, whose script
-differs from the committed one in comments only) and ``flow/detail_route.tcl``
-as of ``e5ff19c``, on eight threads. Nothing else heavy ran beside it except
+above) and ``flow/detail_route.tcl`` as of ``e5ff19c``, on eight threads. The
+global-routed database is the trial of ``detail-route-first.rst``, whose
+script differs from the committed one in comments only. Nothing else heavy ran beside it except
 a placement, clock-tree and mutant run of the next RTL on four threads.
 
 Result

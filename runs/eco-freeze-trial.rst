@@ -29,10 +29,10 @@ Router's first iteration          20% after 16 min, 10 GB
 The router had not finished its first iteration when the trial was stopped
 for the landing, so the trial has no routed result, no violation count and
 no timing after the ECO. At that pace a first iteration takes about 80
-minutes on four threads: its progress counts every region of the block,
-although only the touched nets lack wires. The setup repair's
-cell resizing touches thousands of nets; an ECO that ends in reasonable
-time needs fewer, larger moves, or the router limited to the regions of the
+minutes on four threads, because its progress counts all regions of the
+block although only the touched nets lack wires. The setup repair's cell
+resizing touches thousands of nets. An ECO that ends in reasonable time
+needs fewer, larger moves, or the router limited to the regions of the
 touched nets. The first RSZ-0075 warnings (``makeBufferedNet failed``) come
 from the setup repair's rebuffering on routed nets and did not stop it.
 

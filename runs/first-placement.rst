@@ -54,9 +54,9 @@ Of the 1,458 failing endpoints, 906 are issue-queue entries and 122 the port
 request registers, all behind the filter stage (edge 5 to edge 6). The worst
 path spends about 330 ps in the 46-bit compare and its OR4 and OR5 reduction,
 100 ps in the hit qualification, 180 ps in a three-level buffer tree that fans
-the filter's keep decision out to the data multiplexers of every queue entry,
+the filter's keep decision out to the data multiplexers of all queue entries,
 and the rest in those multiplexers. The plan estimated this stage at 815 ps
-with wires; it arrives at about 1,010 ps. The recorder (228 endpoints, worst
+with wires, and it arrives at about 1,010 ps. The recorder (228 endpoints, worst
 -32 ps), the index (120, -25 ps) and the bank address registers (34, -34 ps)
 fail by less.
 
