@@ -66,7 +66,8 @@ contexts' ``busy`` and buffers (-131.1 and -118.4 ps).
 
 Failing endpoints by class after global route (``make setup-classes
 CLASS_DB=build/flow/5_grt.odb CLASS_PARASITICS=global_routing``, 2,474
-endpoints; count, worst slack, total, mean launch-less-capture skew)::
+endpoints), with the count, worst slack, total and mean launch-less-capture
+skew of each class::
 
    882  -74.6 ps -30.98 ns 15.9 ps  context busy         -> context line buffers
    170  -73.3 ps  -3.23 ns 18.8 ps  filter pending_keep  -> filter entries

@@ -141,8 +141,8 @@ landing, before its clock and constraint checks ended:
 Check        Result   Figures
 ============ ======== ==============================================================
 slack        open     setup -66.7 ps in func at SS (``lane_line[24]`` to
-                      ``stage_repeat[0]``), 422 of 28,253 endpoints, -7.03 ns;
-                      hold -1.7 ps at SS, -4.2 ps at TT, -9.8 ps at FF (23
+                      ``stage_repeat[0]``), 422 of 28,253 endpoints, -7.03 ns,
+                      and hold -1.7 ps at SS, -4.2 ps at TT, -9.8 ps at FF (23
                       endpoints), all from ``scan_in[9]`` to a scheduler
                       register's SI, in both modes
 electrical   open     87 pins over the 320 ps slew limit at SS, 97 at TT, 152 at
@@ -195,4 +195,4 @@ clock checks ended. The hand-off views were rebuilt from this database
 violation bins by place were made, although the router now wrote its
 report after each iteration (``drt_drc.rpt-1.rpt`` to ``-5.rpt``). After
 these runs the extraction read-back moved into ``flow/extraction.tcl``
-(``bfa90a7``) with the same commands; that version has not been run.
+(``bfa90a7``) with the same commands. That version has not been run.

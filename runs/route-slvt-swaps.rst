@@ -76,7 +76,7 @@ typical-only views), clock 18.63, registers 13.47, logic 20.39, leakage
 Not done
 --------
 
-- No setup or slew repair after the route; the routing ECO
+- No setup or slew repair was made after the route, and the routing ECO
   (``eco-route-trial.rst``) was not run on this database.
 - The clock report per group and the layout picture of this database were
   not made, so the README's picture is still that of ``d57a68e``.
