@@ -17,7 +17,7 @@ Results
 Check               Result    Note
 =================== ========= ==========================================================
 lock, rebuilt       pass      the bump feed points equal the rebuilt ones
-design, bench       pass      12 runs; FIGURE lines 1000, 2000 and 8
+design, bench       pass      12 runs, FIGURE lines 1000, 2000 and 8
 coverage, mutants   pass      three mutant survivors, within the bars
 size                pass      111,938 synthesized cells, within 1.5 times the plan
 structure           pass      after the unread AHB inputs were listed bit by bit
@@ -28,7 +28,7 @@ placement, macros   pass
 grid                pass
 drc                 pass      on a layout with no signal wires
 gatesim             fail      ``workload`` from random start 3: 1,998 against 2,000
-routing, lvs        fail      every signal net open; no fill, so the n-wells reach no tap
+routing, lvs        fail      all signal nets open, and no fill, so the n-wells reach no tap
 parasitics, timing  error     "extraction found no routed net"
 power, ir           error     the power check extracts the routed nets before it runs
 record              error     no ``runs/signoff.csv`` yet

@@ -39,14 +39,14 @@ With five paths an endpoint and eight rounds the swaps went 5,805, 834, 405,
 faster than with one path an endpoint, so the last ones meet paths whose
 cells are SLVT already.
 
-========================= ================ ================
-Figure (flow, SS)         Before the ECO   After the ECO
-========================= ================ ================
-Setup WNS (ps)            -178.9           -61.0
-Setup TNS (ns)            -72.10           -7.29
+========================== ================== ================
+Figure (flow, SS)          Before the ECO     After the ECO
+========================== ================== ================
+Setup WNS (ps)             -178.9             -61.0
+Setup TNS (ns)             -72.10             -7.29
 Hold WNS SS / TT / FF (ps) -3.0 / -6.0 / -7.9 same
-SLVT share                9.4%             15.7%
-========================= ================ ================
+SLVT share                 9.4%               15.7%
+========================== ================== ================
 
 Results
 -------
@@ -59,17 +59,17 @@ asks to remove, so ``signoff/pending`` now holds only slack and electrical.
 Check               Result    Figures and notes
 =================== ========= ==========================================================
 lock, rebuilt       pass
-design, bench       pass      12 runs; 1,000 records and 2,000 prefetches per 1,000 cycles, latency 8
+design, bench       pass      12 runs, 1,000 records and 2,000 prefetches per 1,000 cycles, latency 8
 coverage            pass      99.8% of lines, 99.3% of branches
-mutants             pass      96.7% of all, 95% of control; survivors 4 and 109
-size, structure     pass      99,011 cells without buffers and ties (100,000 planned); 111,310 synthesized
+mutants             pass      96.7% of all, 95% of control, survivors 4 and 109
+size, structure     pass      99,011 cells without buffers and ties (100,000 planned), 111,310 synthesized
 crossings, equiv    pass      equivalence with scan held off
 rtl                 pass      3 of 42,904 compare points on 20,000 random cycles
 gatesim             pass      every run passes on the synthesized and on the routed netlist, from three random starts and all ones
 placement, macros   pass      farthest cell 12.4 um from a tap
 grid                pass
 routing             pass      0 router violations, 1,556,122 vias, 1,060,395 um of wire
-drc                 pass      94 of 468 windows; 113,549 markers in 17 rules that stock blocks break, not judged
+drc                 pass      94 of 468 windows, and 113,549 markers in 17 rules that stock blocks break, not judged
 lvs                 pass      metal and vias traced to the cells' pins (the kit has no LVS deck)
 parasitics          pass      every loaded net annotated at SS, TT and FF
 corners             pass
@@ -78,7 +78,7 @@ ir                  pass      VDD 5.19 mV (0.74%), VSS 6.20 mV (0.89%) at the wo
 sdc, constrained    pass      56,836 timed endpoints, 15 exceptions over 1,334 endpoints
 exceptions, goals   pass
 clocks              pass      port skew 30.4 ps against 45.5 at SS (core_clk), 3.6 ps (ahb_hclk)
-slack               open      setup -61.0 ps at SS in func; hold -3.0 ps at SS, -6.0 at TT, -8.4 at FF
+slack               open      setup -61.0 ps at SS in func, hold -3.0 ps at SS, -6.0 at TT, -8.4 at FF
 electrical          open      125 pins over the 320 ps slew limit at SS, 122 at TT, 166 at FF
 =================== ========= ==========================================================
 
