@@ -89,13 +89,13 @@ Check                       Result Figures
 ``make four-state-bad``     pass
 ``make ir-maps``            pass   VDD 6.49 mV, VSS 6.43 mV: 0.93% and 0.92% of 0.70 V at 1.25 times the workload's power
 ``make ir-maps-bad``        pass   each of 5 bad cases fails on its rail or step
-``make handoff``            done   GDS, LEF, Liberty at SS and FF (each in a session of its own), netlist, SPEF, SDC
+``make handoff``            done   GDS, LEF, Liberty at SS and FF (each in a separate session), netlist, SPEF, SDC
 =========================== ====== ==============================================================
 
 The sign-off routing check rebuilds the signal wires from the GDS and runs
 the router's checker on them in strips. On two strips it found Min Width and
 end-of-line keep-out markers on M2 to M4 and checked them again in finer
-strips; the check passed. The router's checker on the database, run by hand
+strips, after which the check passed. The router's checker on the database, run by hand
 in six 4 um boxes around those markers, found nothing. Where the difference
 comes from was not traced.
 
