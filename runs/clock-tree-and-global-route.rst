@@ -185,7 +185,7 @@ Open points
   has to run again.
 - Nothing was routed in detail, so there is no DRC figure, and sign-off was
   not run on these databases.
-- The margins are thin: 2.5 ps of setup and 7.7 ps of hold at global route.
+- The margins are thin, with 2.5 ps of setup and 7.7 ps of hold at global route.
   On ASAP7, setup usually gains after detailed routing, and hold was
   repaired to 10 ps at the tree and 5 ps at global route.
 - The make targets run at eight threads, where the repairs may take other

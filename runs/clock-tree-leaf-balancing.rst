@@ -90,7 +90,7 @@ mean of 436.9 ps and the free registers at 467.9 ps, 31 ps apart against
 registers within 9 ps of each other (475.3 and 466.4 ps). The balance is
 measured before the SRAM clocks are hung, the cells legalized and the
 holds repaired, and it does not hold through them on this placement. The
-class report shows the result: 971 of the 1,709 failing endpoints run from
+class report shows the result, with 971 of the 1,709 failing endpoints from
 the scheduler's ``priority_mask`` into the contexts' line buffers, with a
 mean skew of 27.2 ps against them (-57.6 ps, -25.74 ns). A
 last measured pass after legalization is the next change to the tree

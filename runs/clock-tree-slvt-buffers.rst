@@ -117,7 +117,7 @@ Standard cells                    118,034        118,712
 
 The hold repair with its 15 ps margin found 1,469 endpoints and added 1,480
 buffers, and it took setup from -113.9 to -84.6 ps, since the estimate is
-made again after it. The worst paths are the old classes: context 10's
+made again after it. The worst paths are in the old classes, context 10's
 ``busy`` into ``lane_row`` (-84.6 ps) and ``lane_line`` into the filter's
 ``stage_repeat`` (-81.6 ps). The core_clk registers arrive from 391.6 to
 471.0 ps (mean 432.2 ps), the contexts from 391.6 to 461.2 ps and the filter
@@ -131,12 +131,12 @@ Tool faults met
   ITerm or BTerm or modITerm`` in ``next2``, on a netlist in which the
   balancing and the chain order had removed cells through the database.
   The current flow had passed the same step by chance. The repairs after the
-  tree now run in a session of their own (``flow/cts_repair.tcl``), which
+  tree now run in a separate session (``flow/cts_repair.tcl``), which
   reads the written database.
 - Threshold swaps in the global-route stage, followed by
   ``estimate_parasitics -global_routing``, stopped with ``[ERROR EST-0104]
   inconsistent parasitics state``, inside an incremental route and outside
   it. With placement parasitics the estimate after the swaps runs, and it
-  matters: one trial read -25.6 ps right after 3,004 swaps and -52.3 ps once
+  matters. One trial read -25.6 ps right after 3,004 swaps and -52.3 ps once
   the estimate was made again. The swaps now follow the tree's bounded
   repair, with the estimate made again after each round.

@@ -9,8 +9,8 @@ routed database yet and no sign-off run on one.
 What happened
 -------------
 
-The first start stopped at once: the router no longer takes
-``-bottom_routing_layer`` (``DRT-0509``), and the stage now sets its layers
+The first start stopped at once, because the router no longer takes
+``-bottom_routing_layer`` (``DRT-0509``). The stage now sets its layers
 with ``set_routing_layers``. The second start took 7 minutes for pin access
 and 43 minutes for the first iteration, at 40 GB of memory, and ended it with
 58,957 violations::

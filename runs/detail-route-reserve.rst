@@ -37,11 +37,11 @@ more iterations. Wire length is 1,003,045 um with 1,517,661 vias::
 ``check_antennas`` found no net and no pin violation, so the antenna repair
 loop did not run.
 
-Memory bounds the runs beside it: at about 40 GB from the first iteration
-on, a clock-tree run of 2.3 GB beside it was stopped by the kernel's
-out-of-memory killer while a mutant run compiled. Runs beside the router
-were started with a raised out-of-memory score, so that the router was never
-the one stopped.
+Memory bounds the runs beside the router, which holds about 40 GB from the
+first iteration on. A clock-tree run of 2.3 GB beside it was stopped by the
+kernel's out-of-memory killer while a mutant run compiled. Runs beside the
+router were then started with a raised out-of-memory score, so that the
+router was not the one stopped.
 
 The routed layout (``make final-picture``, ``flow/snapshot.py`` with ``wires=1``,
 reduced to 600 x 400 pixels): SRAMs in blue, M4 green, M5 orange, M6 purple

@@ -7,8 +7,8 @@ thresholds. This trial adds a second ECO stage, ``flow/eco_route.tcl``
 (``make eco-route``, commits ``038d5b7`` and ``eb62638``), that buffers for
 slew and hold on the swapped database and routes the changed nets again.
 It ran on the ECO database of ``d57a68e`` (the one signed), on twelve
-threads. It did not finish: the machine was stopped in the router's second
-iteration, so the stage has no routed result and the final stage still
+threads. It did not finish, because the machine was stopped in the router's
+second iteration, so the stage has no routed result and the final stage still
 reads the swap ECO's database.
 
 The stage

@@ -20,7 +20,7 @@ The copy, ``filter_line``, drives only the filter. The original ``lane_line``
 drives the issue queue and the ports. Both load at edge 5, so the ports see
 the same requests in the same cycles.
 
-The bench gives the same results before and after: every run passes but
+The bench gives the same results before and after. All runs pass except
 ``workload``, which stays at 1,935 prefetches per 1,000 cycles against its
 goal of 2,000, and the trigger latency stays 7 cycles. Lint with
 ``verilator --lint-only -Wall`` reports the same three warnings as before.

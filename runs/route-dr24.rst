@@ -88,10 +88,10 @@ Setup repair at global route (trial)
 The global route stage repairs slew and hold but not setup, and these
 repairs alone took the worst slack from -178.3 to -131.7 ps. A
 trial of the stage (``e563248``, branch ``grt-setup``) adds a setup repair
-on the global-route estimate before the hold repair: threshold swaps on
-every failing endpoint (``repair_timing -setup -sequence vt_swap
+on the global-route estimate before the hold repair. It makes threshold
+swaps on all failing endpoints (``repair_timing -setup -sequence vt_swap
 -repair_tns 100``), since a swap keeps the cell's footprint and its routes,
-then the tree stage's bounded repair. It ran on a copy of this tree's
+and then runs the tree stage's bounded repair. It ran on a copy of this tree's
 database on six threads. Its first run was stopped by the kernel's
 out-of-memory killer beside the detailed route. The second reached the
 threshold swaps at -131.7 ps with 2,652 failing endpoints and had printed
@@ -130,7 +130,7 @@ rows is where the violations start. The router's per-iteration report
 (``-drc_report_iter_step 1``) wrote nothing after the first iteration, so
 the violations could not be binned by place. The first iteration ran with
 a synthesis, a placement and a global route beside it, which may explain
-part of its doubled time: it used 9 h 36 min of processor time, 7.3 threads
+part of its doubled time. It used 9 h 36 min of processor time, 7.3 threads
 on average.
 
 Not run
