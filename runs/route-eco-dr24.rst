@@ -68,14 +68,14 @@ The ECO stage went through four versions on this database in this run.
    changed (31 slew buffers, 36 hold buffers, one resized cell). The
    router's first iteration then counted 2.2 million violations at 40% of
    the block, and its memory went past the machine's 47 GB into swap, so it
-   was stopped. Two causes are known: the router visits every region of the
+   was stopped. Two causes are known. The router visits all regions of the
    block however few nets changed, and the extraction at the start of the
    stage drops the router's patches from that session's database, as
    ``flow/final.tcl`` notes. A routing ECO therefore needs its timing from
-   a session of its own.
+   a separate session.
 2. With threshold swaps only, made on the routed database in a second
    session (``flow/eco_apply.tcl``), and a hold pass that swapped LVT and
-   SLVT cells to RVT on the missing paths: OpenSTA stopped with an
+   SLVT cells to RVT on the missing paths, OpenSTA stopped with an
    assertion in its edge table (``TableBlock`` index) at the hold pass,
    right after the setup swaps and the release of the test pins. The hold
    pass was taken out.
@@ -153,8 +153,8 @@ parasitics   fail     the root nets ``core_clk_root31958`` and
 corners      pass     one set of RC rules for every corner
 ============ ======== ==============================================================
 
-The setup figure equals the flow's own. The parasitics failure is new: the
-freeze design passed it. The extraction writes nodes on the two clock root
+The setup figure equals the flow's. The parasitics failure is new, since
+the freeze design passed it. The extraction writes nodes on the two clock root
 nets that the timer does not find (``STA-1652``, ``pin
 core_clk_root31958:67 not found``), and the hand-off read-back (``make
 handoff-check``) fails on the same two nets in the SPEF of each corner. Its

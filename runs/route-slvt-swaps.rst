@@ -2,11 +2,12 @@ Route and sign-off of the SLVT-tree flow
 ========================================
 
 ``make route`` and ``make eco``, then ``make signoff``, in a clean checkout
-of ``ed246cb`` with an empty build folder: the current RTL with SLVT clock
-buffers and threshold swaps after the tree (the flow of ``cd9fc7c``). The
+of ``ed246cb`` with an empty build folder. The checkout holds the current RTL
+with SLVT clock buffers and threshold swaps after the tree (the flow of
+``cd9fc7c``). The
 stages before the route ran on eight threads, the route and the ECO on
 twelve, alone on the machine. The global route repeated the figures of
-``global-route-slvt-swaps`` exactly (-84.6 ps, TNS -22.95 ns, overflow 0,
+``global-route-slvt-swaps`` (-84.6 ps, TNS -22.95 ns, overflow 0,
 118,712 cells).
 
 Times
@@ -61,17 +62,17 @@ path is still a context's ``busy`` into the lane lines.
 Sign-off
 --------
 
-``signoff run`` with every group: 27 checks pass, slack and electrical stay
+``signoff run`` with all groups passed 27 checks. Slack and electrical stay
 open, and record failed because ``runs/signoff.csv`` held the power and
 setup figures of the earlier flow (67.8 against 64.7 mW, -80.2 against
 -61.0 ps). The figures were then renewed with ``signoff run --record
---only slack,power``. Every own step of ``make signoff`` passed, and each
-``-bad`` target failed its spoilt inputs. IR at 1.25 times the workload's
-power with each SRAM at its stated power: VDD 6.74 mV (0.96%), VSS 8.16 mV
-(1.17%), margins 2.04 and 1.83 points (maps in ``ir-map-vdd.png`` and
-``ir-map-vss.png``). Power by group at TT: SRAMs 14.99 mW (an estimate,
-typical-only views), clock 18.63, registers 13.47, logic 20.39, leakage
-0.33. The hand-off read-back passed at SS and FF on 1,178 port figures.
+--only slack,power``. The other steps of ``make signoff`` passed, and each
+``-bad`` target failed its spoilt inputs. The IR drop at 1.25 times the
+workload's power, with each SRAM at its stated power, is 6.74 mV (0.96%) on
+VDD and 8.16 mV (1.17%) on VSS, with margins of 2.04 and 1.83 points (maps
+in ``ir-map-vdd.png`` and ``ir-map-vss.png``). Power by group at TT is
+SRAMs 14.99 mW (an estimate, typical-only views), clock 18.63, registers
+13.47, logic 20.39 and leakage 0.33. The hand-off read-back passed at SS and FF on 1,178 port figures.
 
 Not done
 --------

@@ -7,7 +7,7 @@ the detailed route was stopped (``detail-route-first.rst``), the sign-off
 command was run with every group on a copy of the configuration that names
 ``5_grt.odb`` as the database and a GDS streamed from its DEF with the
 platform's layer map (``signoff run``, 15 minutes). The copy is not
-committed. This is not the routed sign-off run: every check that needs
+committed. This is not the routed sign-off run. Each check that needs
 routed wires fails or cannot run, and the run says which.
 
 Results
@@ -56,7 +56,7 @@ Own checks on the same database
 
 ``scripts/scan_shift.py`` on the netlist written from ``5_grt.odb`` first
 failed chain 1 with "port path not made of buffers", although its data
-shifted correctly: hold repair had strung more than eight buffers between
+shifted correctly. Hold repair had strung more than eight buffers between
 ``scan_in[1]`` and the chain's first flop, and the port trace gave up after
 eight cells. With the trace allowed 64 cells, all 16 chains of 13,551 flops
 shift 997 patterns correctly (5 minutes). The four-state simulation ran on

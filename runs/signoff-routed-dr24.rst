@@ -3,9 +3,9 @@ Sign-off on the routed current RTL
 
 Made from commit ``d57a68e`` (RTL of ``dfb5959``) on the routed database of
 ``route-eco-dr24.rst``. Only the ECO and the final stage ran again, since
-``d57a68e`` changed just those: the ECO now renames the tree's root buffers,
+``d57a68e`` changed just those. The ECO now renames the tree's root buffers,
 takes five paths an endpoint and runs up to eight rounds. The command then
-ran with every group, in both modes and at the SS, TT and FF corners, as
+ran with all groups, in both modes and at the SS, TT and FF corners, as
 ``signoff run signoff/frontage_ipf.toml --record -j 12`` (1 h 4 min), and
 wrote ``runs/signoff.csv``. The own checks of ``make signoff`` ran after it
 on the same build folder.
@@ -26,7 +26,7 @@ of the net read as a pin of the buffer:
 
 The ECO now gives such an instance the suffix ``_cell`` before it extracts
 (``separate_instance_names`` in ``flow/extraction.tcl``). The warnings are
-gone, the parasitics check passes, and the root nets now count in full: every
+gone, the parasitics check passes, and the root nets now count in full. Each
 core_clk register arrives 31 ps later at SS than the ECO reported before
 (mean 467.3 ps against 436.0). The tree stage on the next route names the
 buffers apart from their nets (``-buffer_name core_clk_root_buffer``).
@@ -122,7 +122,7 @@ selection to the 46 line multiplexers:
    ...
                                         -0.0610   slack (VIOLATED)
 
-The gated context branches arrive later than the free registers: at global
+The gated context branches arrive later than the free registers. At global
 route the contexts spread from 457 to 534 ps and the free registers from
 488 to 552 ps (``grt.rpt``), so the spread inside the contexts alone is
 77 ps. Balancing the tree is the fix that this class needs.

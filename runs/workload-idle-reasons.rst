@@ -93,7 +93,7 @@ Random power-up
 With ``+seed`` fixed, a random power-up state (``POWERUP_SEED`` 1 to 3)
 changed no request at either port on any of seeds 1 to 10. Without ``+seed``,
 Verilator also draws the stimulus from the power-up seed, and the RTL then
-gives exactly the gate simulation's figures: 2,000, 2,000 and 1,998 for
+gives the same figures as the gate simulation, 2,000, 2,000 and 1,998 for
 starts 1 to 3, and for start 3 the same 8,186 prefetches, 482 triggers, 132
 dropped and 287 filtered as the synthesized and routed netlists in
 ``signoff-routed.rst``. The gate simulation's 1,998 is therefore the
