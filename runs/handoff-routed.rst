@@ -6,7 +6,7 @@ Made from the final database of the routed freeze design (``a68ee8f``,
 handoff``, ``make handoff-check``, ``make handoff-check-bad``, ``make
 ir-maps``, ``make ir-maps-bad``, ``make activity``, ``make power-groups`` and
 ``make power-groups-bad``, each tool on four threads. The IR maps and the
-power groups read the sign-off run's own files. The RTL has changed since
+power groups read the sign-off run's files. The RTL has changed since
 the freeze, so ``make activity`` ran on the present RTL.
 
 Views
@@ -16,28 +16,28 @@ The LEF that ``write_abstract_lef -bloat_occupied_layers`` gave had the
 supply pins only as 0.04 um slivers where the M8 and M9 straps meet the die
 edge, and it obstructed M1 to M9 and the Vt layers over the whole outline, so
 a chip could land its bumps on no strap. ``flow/handoff_views.tcl`` now keeps
-the writer's signal pins, gives every M8 and M9 strap as a pin of its net and
+the writer's signal pins, gives each M8 and M9 strap as a pin of its net and
 obstructs M1 to M7 only. The GDS carried the DEF's two placement blockages
 (the ``core_clk`` corridor) on 31/0, a layer outside the platform's map that
 KLayout numbered itself. The hand-off stream turns them off.
 
 ``write_timing_model`` sets the SDC's derates aside, is read without the
-SDC's driving cells (it would count them into every arc) and keeps one
+SDC's driving cells (it would count them into each arc) and keeps one
 clock-to-output table for min and max. The views it gave were therefore
-optimistic at every port. They are now the writer's pins and tables with
-every arc set to the block's own port timing, measured in the same session
+optimistic at all ports. They are now the writer's pins and tables with
+each arc set to the block's port timing, measured in the same session
 with the derates, the BUFx2 drivers and the 4 fF loads, in a late and an
 early view at each corner. Two traps showed on the way. The
 timer kept the parasitics that the writer reduced without the output loads,
 which made the outputs up to 19 ps early until the SPEF was read again. And a
-bus group's own capacitance line had been taken for that of its last pin.
+bus group's capacitance line had been taken for that of its last pin.
 
 ========================= ========================================= =============================================
 View                      Before                                    After
 ========================= ========================================= =============================================
 LEF supply pins           108 VSS and 106 VDD slivers, 0.04 um wide 22 + 32 VSS and 21 + 32 VDD straps on M8 + M9
 LEF obstructions          M1 to M9, LVT, RVT and SLVT implants      M1 to M7
-GDS layers                45, with 31/0                             44, every one in the map or the cells'
+GDS layers                45, with 31/0                             44, all in the map or the cells'
 Liberty                   one view a corner                         late and early view a corner
 Setup at fetch inputs, SS 23.4 to 31.5 ps optimistic                within 0.01 ps
 Hold at fetch inputs, SS  33.3 to 43.1 ps optimistic                within 0.01 ps
@@ -88,8 +88,8 @@ Workload
 --------
 
 ``tb/activity_probe.sv`` counts inside the RTL over the whole ``workload`` run
-and over 4,096 cycles from its 2,600th record, which is the bench's own
-window to within its 64-cycle poll. The run gave 1,000 records and 2,000
+and over 4,096 cycles from its 2,600th record, which is the bench's
+measurement window to within its 64-cycle poll. The run gave 1,000 records and 2,000
 prefetches per 1,000 cycles.
 
 ============================== ==================== ====================
@@ -104,7 +104,7 @@ window table accessed          79.0%                99.6%
 ============================== ==================== ====================
 
 Sign-off's power (TT, 6,842 ns of the workload on the routed netlist) split
-by the groups of its own power run:
+into groups from the same power run:
 
 =========== ======== ======
 Group       mW       Share
@@ -126,7 +126,7 @@ accessed in under half of the steady window's cycles, so the SRAM group is
 an upper bound for this workload. All 12 contexts are busy in a quarter of
 the window's cycles, although triggers were dropped (132), so the workload's
 full-load claim holds for records, prefetches and the index, not for the
-contexts at every cycle.
+contexts in all cycles.
 
 Not checked
 -----------
@@ -134,7 +134,7 @@ Not checked
 The LEF was not routed to in a chip top, so the pin access under the full
 obstructions is untested. The port timing agrees at the budgets' boundary
 only. Another driver or load, and the resistance of the pins' wires, are
-outside the views. No view is written for shift mode. The flow's own GDS
+outside the views. No view is written for shift mode. The flow's GDS
 (``make gds``, read by sign-off) still carries the 31/0 blockages. The
 activity comes from the RTL, not from the routed netlist that sign-off
 simulated (7,526 cycles, 1,999 prefetches per 1,000 from a random start).

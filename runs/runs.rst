@@ -69,7 +69,7 @@ The records:
   that placement, and the clock-gate enables that miss after the tree.
 - ``detail-route-first.rst``: the first detailed route, stopped after its
   first iteration with 58,957 violations, mostly on M2.
-- ``signoff-global-route.rst``: the sign-off command with every group on the
+- ``signoff-global-route.rst``: the sign-off command with all groups on the
   global-routed database, and our own checks on it.
 - ``workload-idle-reasons.rst``: the workload's idle L2 port cycles by
   reason over seeds 1 to 10, and the random power-up starts in RTL (DR-24).
@@ -85,7 +85,7 @@ The records:
   repair and the scan chains regrouped by clock leaf.
 - ``eco-freeze-trial.rst``: the first trial of the ECO stage on the routed
   freeze design, stopped in the router's first iteration.
-- ``signoff-routed.rst``: the sign-off command with every group on the
+- ``signoff-routed.rst``: the sign-off command with all groups on the
   routed freeze design, and our own checks on it.
 - ``handoff-routed.rst``: the hand-off views of the routed freeze design and
   their read-back, the IR maps with each SRAM at its stated power, and the
@@ -102,8 +102,8 @@ The records:
 - ``route-eco-dr24.rst``: the detailed route of the DR-24 RTL without
   violations, the ECO by threshold swaps and the final database.
 - ``signoff-routed-dr24.rst``: the ECO with the root buffers renamed and
-  eight rounds, the sign-off command with every group on that database,
-  the own checks, the IR maps and the power by group, and a routing ECO
+  eight rounds, the sign-off command with all groups on that database,
+  our own checks, the IR maps and the power by group, and a routing ECO
   that was tried and not kept.
 - ``clock-tree-slvt-buffers.rst``: clock arrivals per gate on the routed
   database, the filter's lane line copies and SLVT clock buffers judged
@@ -113,5 +113,5 @@ The records:
   routed database of ``d57a68e``, its pins without an access point, and
   its first iteration. It did not finish, so it has no row.
 - ``route-slvt-swaps.rst``: ``make signoff`` in a clean checkout of the
-  flow with SLVT clock buffers: route, ECO, the sign-off command with every
-  group and the own checks.
+  flow with SLVT clock buffers, covering the route, the ECO, the sign-off
+  command with all groups and our own checks.
