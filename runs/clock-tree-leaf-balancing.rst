@@ -62,12 +62,13 @@ slack by 70%. The trial is therefore not taken, and its global route was
 stopped. A later attempt would have to hold the free registers at or
 before the contexts' target, not pad them with everything else.
 
-With the committed tree, most classes have under 12 ps of mean skew, so
-they are logic depth rather than clock spread: the line selection's takes
-into every context's buffers, the demand and count updates of the deficits,
-and the ingress line's region compare. The single worst path is the
-PREFETCHES_ISSUED event counter, whose 32-bit adder ran through 24 cells;
-``d187617`` rebuilds the counters' carries as a log-depth AND (see below).
+With the committed tree, most classes have under 12 ps of mean skew, and
+their misses come from logic depth rather than clock spread. They are the
+line selection's takes into the contexts' buffers, the demand and count
+updates of the deficits, and the ingress line's region compare. The single
+worst path is the PREFETCHES_ISSUED event counter, whose 32-bit adder ran
+through 24 cells. ``d187617`` rebuilds the counters' carries as a log-depth
+AND (see Event counters).
 
 Event counters
 --------------
@@ -89,7 +90,7 @@ mean of 436.9 ps and the free registers at 467.9 ps, 31 ps apart against
 registers within 9 ps of each other (475.3 and 466.4 ps). The balance is
 measured before the SRAM clocks are hung, the cells legalized and the
 holds repaired, and it does not hold through them on this placement. The
-class report shows the result: 971 of the 1,709 failing endpoints run from
+class report shows the result, with 971 of the 1,709 failing endpoints from
 the scheduler's ``priority_mask`` into the contexts' line buffers, with a
 mean skew of 27.2 ps against them (-57.6 ps, -25.74 ns). A
 last measured pass after legalization is the next change to the tree

@@ -3,9 +3,9 @@ Detailed route with M2 and M3 in reserve
 
 Made from the freeze design (RTL of ``306fb71``) with the global route of
 ``flow/global_route.tcl`` as of ``202e205`` (M2 adjustment 0.5, M3 0.4, 0.25
-above; the database is the trial of ``detail-route-first.rst``, whose script
-differs from the committed one in comments only) and ``flow/detail_route.tcl``
-as of ``e5ff19c``, on eight threads. Nothing else heavy ran beside it except
+above) and ``flow/detail_route.tcl`` as of ``e5ff19c``, on eight threads. The
+global-routed database is the trial of ``detail-route-first.rst``, whose
+script differs from the committed one in comments only. Nothing else heavy ran beside it except
 a placement, clock-tree and mutant run of the next RTL on four threads.
 
 Result
@@ -37,11 +37,11 @@ more iterations. Wire length is 1,003,045 um with 1,517,661 vias::
 ``check_antennas`` found no net and no pin violation, so the antenna repair
 loop did not run.
 
-Memory bounds the runs beside it: at about 40 GB from the first iteration
-on, a clock-tree run of 2.3 GB beside it was stopped by the kernel's
-out-of-memory killer while a mutant run compiled. Runs beside the router
-were started with a raised out-of-memory score, so that the router was never
-the one stopped.
+Memory bounds the runs beside the router, which holds about 40 GB from the
+first iteration on. A clock-tree run of 2.3 GB beside it was stopped by the
+kernel's out-of-memory killer while a mutant run compiled. Runs beside the
+router were then started with a raised out-of-memory score, so that the
+router was not the one stopped.
 
 The routed layout (``make final-picture``, ``flow/snapshot.py`` with ``wires=1``,
 reduced to 600 x 400 pixels): SRAMs in blue, M4 green, M5 orange, M6 purple

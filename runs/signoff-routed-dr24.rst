@@ -3,9 +3,9 @@ Sign-off on the routed current RTL
 
 Made from commit ``d57a68e`` (RTL of ``dfb5959``) on the routed database of
 ``route-eco-dr24.rst``. Only the ECO and the final stage ran again, since
-``d57a68e`` changed just those: the ECO now renames the tree's root buffers,
+``d57a68e`` changed just those. The ECO now renames the tree's root buffers,
 takes five paths an endpoint and runs up to eight rounds. The command then
-ran with every group, in both modes and at the SS, TT and FF corners, as
+ran with all groups, in both modes and at the SS, TT and FF corners, as
 ``signoff run signoff/frontage_ipf.toml --record -j 12`` (1 h 4 min), and
 wrote ``runs/signoff.csv``. The own checks of ``make signoff`` ran after it
 on the same build folder.
@@ -26,7 +26,7 @@ of the net read as a pin of the buffer:
 
 The ECO now gives such an instance the suffix ``_cell`` before it extracts
 (``separate_instance_names`` in ``flow/extraction.tcl``). The warnings are
-gone, the parasitics check passes, and the root nets now count in full: every
+gone, the parasitics check passes, and the root nets now count in full. Each
 core_clk register arrives 31 ps later at SS than the ECO reported before
 (mean 467.3 ps against 436.0). The tree stage on the next route names the
 buffers apart from their nets (``-buffer_name core_clk_root_buffer``).
@@ -39,14 +39,14 @@ With five paths an endpoint and eight rounds the swaps went 5,805, 834, 405,
 faster than with one path an endpoint, so the last ones meet paths whose
 cells are SLVT already.
 
-========================= ================ ================
-Figure (flow, SS)         Before the ECO   After the ECO
-========================= ================ ================
-Setup WNS (ps)            -178.9           -61.0
-Setup TNS (ns)            -72.10           -7.29
+========================== ================== ================
+Figure (flow, SS)          Before the ECO     After the ECO
+========================== ================== ================
+Setup WNS (ps)             -178.9             -61.0
+Setup TNS (ns)             -72.10             -7.29
 Hold WNS SS / TT / FF (ps) -3.0 / -6.0 / -7.9 same
-SLVT share                9.4%             15.7%
-========================= ================ ================
+SLVT share                 9.4%               15.7%
+========================== ================== ================
 
 Results
 -------
@@ -59,17 +59,17 @@ asks to remove, so ``signoff/pending`` now holds only slack and electrical.
 Check               Result    Figures and notes
 =================== ========= ==========================================================
 lock, rebuilt       pass
-design, bench       pass      12 runs; 1,000 records and 2,000 prefetches per 1,000 cycles, latency 8
+design, bench       pass      12 runs, 1,000 records and 2,000 prefetches per 1,000 cycles, latency 8
 coverage            pass      99.8% of lines, 99.3% of branches
-mutants             pass      96.7% of all, 95% of control; survivors 4 and 109
-size, structure     pass      99,011 cells without buffers and ties (100,000 planned); 111,310 synthesized
+mutants             pass      96.7% of all, 95% of control, survivors 4 and 109
+size, structure     pass      99,011 cells without buffers and ties (100,000 planned), 111,310 synthesized
 crossings, equiv    pass      equivalence with scan held off
 rtl                 pass      3 of 42,904 compare points on 20,000 random cycles
 gatesim             pass      every run passes on the synthesized and on the routed netlist, from three random starts and all ones
 placement, macros   pass      farthest cell 12.4 um from a tap
 grid                pass
 routing             pass      0 router violations, 1,556,122 vias, 1,060,395 um of wire
-drc                 pass      94 of 468 windows; 113,549 markers in 17 rules that stock blocks break, not judged
+drc                 pass      94 of 468 windows, and 113,549 markers in 17 rules that stock blocks break, not judged
 lvs                 pass      metal and vias traced to the cells' pins (the kit has no LVS deck)
 parasitics          pass      every loaded net annotated at SS, TT and FF
 corners             pass
@@ -78,7 +78,7 @@ ir                  pass      VDD 5.19 mV (0.74%), VSS 6.20 mV (0.89%) at the wo
 sdc, constrained    pass      56,836 timed endpoints, 15 exceptions over 1,334 endpoints
 exceptions, goals   pass
 clocks              pass      port skew 30.4 ps against 45.5 at SS (core_clk), 3.6 ps (ahb_hclk)
-slack               open      setup -61.0 ps at SS in func; hold -3.0 ps at SS, -6.0 at TT, -8.4 at FF
+slack               open      setup -61.0 ps at SS in func, hold -3.0 ps at SS, -6.0 at TT, -8.4 at FF
 electrical          open      125 pins over the 320 ps slew limit at SS, 122 at TT, 166 at FF
 =================== ========= ==========================================================
 
@@ -122,7 +122,7 @@ selection to the 46 line multiplexers:
    ...
                                         -0.0610   slack (VIOLATED)
 
-The gated context branches arrive later than the free registers: at global
+The gated context branches arrive later than the free registers. At global
 route the contexts spread from 457 to 534 ps and the free registers from
 488 to 552 ps (``grt.rpt``), so the spread inside the contexts alone is
 77 ps. Balancing the tree is the fix that this class needs.
