@@ -203,16 +203,24 @@ power-groups-bad:
 
 # Full sign-off
 # Every stage to GDS, the sign-off command with every group, and the own
-# checks. Each step runs even when one before it fails, and the target fails
-# if any did.
-SIGNOFF_STEPS = check-final check-final-bad scan-shift scan-shift-bad four-state four-state-bad ir-maps ir-maps-bad \
-  power-groups power-groups-bad handoff handoff-check handoff-check-bad
+# checks. The checks that do not read the command's results run beside it.
+# Each step runs even when one before it fails, and the target fails if any
+# did.
+SIGNOFF_BESIDE = check-final check-final-bad scan-shift scan-shift-bad four-state four-state-bad \
+  handoff handoff-check handoff-check-bad
+SIGNOFF_AFTER = ir-maps ir-maps-bad power-groups power-groups-bad
 
 .PHONY: signoff
 signoff: gds views bump-sources
-	@status=0; \
-	signoff run $(CONFIG) || status=1; \
-	for step in $(SIGNOFF_STEPS); do \
+	@mkdir -p build/logs; \
+	status=0; \
+	signoff run $(CONFIG) > build/logs/signoff_run.log 2>&1 & run=$$!; \
+	for step in $(SIGNOFF_BESIDE); do \
+	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; \
+	wait $$run || { echo "make signoff: signoff run failed"; status=1; }; \
+	cat build/logs/signoff_run.log; \
+	for step in $(SIGNOFF_AFTER); do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
