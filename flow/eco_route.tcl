@@ -1,4 +1,4 @@
-# Slew, setup and hold repairs of the ECO, routed on the swapped database
+# Slew and hold repairs of the ECO, routed on the swapped database
 
 source flow/common.tcl
 source flow/corners.tcl
@@ -6,7 +6,6 @@ source flow/corners.tcl
 read_corner_libraries
 read_db $build/5_eco.odb
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 read_constraints $sdc_file
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -52,35 +51,14 @@ proc instance_places {} {
 set pins_before [net_pins]
 set places_before [instance_places]
 
-set before [summary_lines]
-
-# Slew repair
-# The test pins are free, so that the scan enable's tree counts.
+# Slew and hold repairs
+# The test pins are free, so that the scan enable's tree and the shift
+# paths count.
 global_route -start_incremental
 free_test_pins
-set start [clock seconds]
 repair_design -slew_margin 15 -cap_margin 15
-puts "Electrical repair: [expr {[clock seconds] - $start}] s"
-hold_test_pins
-
-# Setup repair
-# Every failing endpoint is worked, with at most 20 passes each and no
-# last-gasp phase, to bound the time. The margin covers new nets, which
-# have no parasitics until the final extraction.
-set start [clock seconds]
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20 -skip_last_gasp
-puts "Setup repair: [expr {[clock seconds] - $start}] s"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-
-# Hold repair
-# Last, so that it sees the setup repair's cells. The shift paths count.
-free_test_pins
-set start [clock seconds]
 repair_timing -hold -hold_margin 8
-puts "Hold repair: [expr {[clock seconds] - $start}] s"
 hold_test_pins
-set after [summary_lines]
 
 # Legalization of new and resized cells
 # A new cell that abuts a routed register took the access point of the
@@ -220,12 +198,6 @@ check_macros
 
 set summary [open $reports/eco_route.rpt w]
 foreach channel [list stdout $summary] {
-  foreach {heading lines} [list "Before the repairs" $before "After the repairs, before routing" $after] {
-    puts $channel $heading
-    foreach line $lines {
-      puts $channel "  $line"
-    }
-  }
   puts $channel "Cells new or moved: [dict size $touched]"
   puts $channel "Nets rerouted: $rerouted"
   puts $channel "Routing violations: $violations"

@@ -68,7 +68,7 @@ $(eval $(call flow_stage,4_cts.odb,cts_repair,$(FLOW_BUILD)/4_cts_tree.odb flow/
 $(eval $(call flow_stage,5_grt.odb,global_route,$(FLOW_BUILD)/4_cts.odb flow/corners.tcl flow/clock_groups.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,5_route.odb,detail_route,$(FLOW_BUILD)/5_grt.odb flow/corners.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,5_eco.odb,eco,$(FLOW_BUILD)/5_route.odb flow/eco_apply.tcl flow/extraction.tcl flow/corners.tcl $(FLOW_SDC)))
-$(eval $(call flow_stage,6_final.odb,final,$(FLOW_BUILD)/5_eco_route.odb flow/extraction.tcl flow/corners.tcl $(FLOW_SDC)))
+$(eval $(call flow_stage,6_final.odb,final,$(FLOW_BUILD)/5_eco.odb flow/extraction.tcl flow/corners.tcl $(FLOW_SDC)))
 
 # The detailed route and the ECO's route take most of the flow's time and
 # run alone, on more threads. Their results repeat at this count.
@@ -76,7 +76,8 @@ ROUTE_THREADS ?= 12
 $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 
 # Routing ECO
-# Slew, setup and hold repairs on the swapped database, routed again. A
+# Slew and hold buffers on the swapped database, routed again. The final
+# stage does not read it yet, since no run of it has finished routing. A
 # session that meets pins without an access point lists them and stops,
 # and the next one reroutes their nets too. Three sessions at most.
 $(FLOW_BUILD)/5_eco_route.odb: $(call flow_stamp,flow/eco_route.tcl flow/common.tcl flow/corners.tcl $(FLOW_BUILD)/5_eco.odb $(FLOW_SDC))
