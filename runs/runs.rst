@@ -45,6 +45,7 @@ Run                                Contexts  Stage        WNS (ps)  TNS (ns)   H
 ``clock-tree-slvt-swaps``          12        clock tree   -45.2     -0.28      9.6   \-       \-     117,100    16,272
 ``global-route-slvt-swaps``        12        global route -84.6     -22.95     9.2   0        \-     118,712    16,413
 ``route-slvt-swaps``               12        detailed     -80.2     -9.05      3.3   \-       0      118,712    16,413
+``route-rebuild``                  12        detailed     -96.9     -8.48      3.4   \-       0      118,756    16,414
 ================================== ========= ============ ========= ========== ===== ======== ====== ========== ============
 
 The records:
@@ -115,3 +116,7 @@ The records:
 - ``route-slvt-swaps.rst``: ``make signoff`` in a clean checkout of the
   flow with SLVT clock buffers, covering the route, the ECO, the sign-off
   command with all groups and our own checks.
+- ``route-rebuild.rst``: the same flow rebuilt on a slower host, the
+  classes that start at a context's ``busy`` register, a setup repair in
+  the routing ECO that was stopped before routing, and ``make signoff`` on
+  the swap ECO's database.
