@@ -13,9 +13,9 @@ Straps
 Straps come in VSS and VDD pairs, and the pitch runs from one pair to the
 next. Offsets count from the core edge, except on M8 and M9, where they count
 from the die edge. The counts are the supply shapes of each net in the final
-database of the routed current RTL (``d57a68e``), as ``make handoff`` lists
-them in ``build/handoff/work/views.log``. The routed freeze design had the
-same counts.
+database of the routed current RTL (``make signoff`` at ``d6dce19``), as
+``make handoff`` lists them in ``build/handoff/work/views.log``. The earlier
+routed databases had the same counts.
 
 ===== ========== ========== ================ ========== ========== ==============================
 Layer Width (um) Pitch (um) Offset (um)      VSS shapes VDD shapes Role
@@ -80,19 +80,20 @@ At 1.25 times we hold each SRAM at exactly its stated power. ``make ir-maps``
 scales the sign-off run's drop, solves the drop of the SRAMs' share beyond
 their stated power (4.04 mW in all) on the same grid and sources
 (``scripts/ir_sram.tcl``), and takes it off node by node. The figures come
-from the sign-off run on the routed current RTL (``runs/signoff-routed-dr24.rst``,
-commit ``d57a68e``) and from ``make ir-maps`` on its voltage files.
+from the sign-off run within ``make signoff`` at ``d6dce19``
+(``runs/route-rebuild.rst``) and from ``make ir-maps`` on its voltage files.
 
 ==== ================== ============== ============ =============================
-Rail Workload (64.7 mW) 1.25 times     Margin to 3% Worst node at 1.25 times (um)
+Rail Workload (67.8 mW) 1.25 times     Margin to 3% Worst node at 1.25 times (um)
 ==== ================== ============== ============ =============================
-VDD  5.19 mV, 0.74%     6.40 mV, 0.91% 2.09 points  (195.6, 93.7)
-VSS  6.20 mV, 0.89%     7.72 mV, 1.10% 1.90 points  (251.9, 97.2)
+VDD  5.49 mV, 0.78%     6.77 mV, 0.97% 2.03 points  (194.0, 96.9)
+VSS  6.55 mV, 0.94%     8.16 mV, 1.17% 1.83 points  (250.5, 87.5)
 ==== ================== ============== ============ =============================
 
 The worst VDD node is the supply pin of the clock buffer
-``clkbuf_leaf_265_core_clk_regs`` and the worst VSS node that of the filler
-``FILLER_352_4603`` at the east edge, both in the east half of the block.
+``clkbuf_6_51__f_core_clk_regs`` and the worst VSS node that of the clock
+buffer ``clkbuf_leaf_233_core_clk_regs`` near the east edge, both in the
+east half of the block.
 The maps ``runs/ir-map-vdd.png`` and ``runs/ir-map-vss.png`` show the worst
 drop in each 1.6 um square on a scale from 0 to 3%, mark the worst node with
 a cross and give the figures above.
@@ -105,7 +106,7 @@ Why the straps stay as sized
 ----------------------------
 
 The grid was sized once for margin, and we keep it. At 1.25 times the
-workload's power the worst rail drops 1.10%, so almost two thirds of the
+workload's power the worst rail drops 1.17%, so almost two thirds of the
 3% limit is left, and the grid is not what limits the block. The M8 and M9
 straps are set by the bumps rather than by current, since every 16 um pad
 must hold a whole strap of its own net wherever the 50 um bump map falls on

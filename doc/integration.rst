@@ -6,10 +6,11 @@ beside the instruction fetch unit of each core. It is handed over as one flat
 hard block in ASAP7, built for a 909 ps ``core_clk`` at the slow corner, and
 is placed 64 times on the server die. The port behaviour and the register map
 are in the Frontage-IPF interface specification. The figures below are those
-of the routed current RTL (commit ``d57a68e``, ``runs/signoff-routed-dr24.rst``),
-whose views were written and read back as described under Views. That
-database is not signed off: it misses setup by 61 ps at SS, hold by up to
-8.4 ps and the slew limit on 125 pins.
+of the routed current RTL from ``make signoff`` at commit ``d6dce19``
+(``runs/route-rebuild.rst``), whose views were written and read back as
+described under Views. That database is not signed off. It misses setup by
+96.9 ps at SS and the slew limit on 60 pins at SS, and meets hold at every
+corner.
 
 Views
 -----
@@ -142,16 +143,16 @@ SRAM clock pins are not among the registers.
 ======== ====== ========= ============ ======== ========================
 Clock    Corner Registers Insertion    Skew     Earliest to latest
 ======== ====== ========= ============ ======== ========================
-core_clk SS     13,203    438.0 ps     83.3 ps  397.2 to 480.5 ps
-core_clk FF     13,203    263.3 ps     59.0 ps  236.9 to 295.9 ps
-ahb_hclk SS     516       184.8 ps     7.1 ps   181.3 to 188.4 ps
-ahb_hclk FF     516       111.0 ps     5.2 ps   107.6 to 112.8 ps
+core_clk SS     13,203    381.1 ps     83.8 ps  342.7 to 426.5 ps
+core_clk FF     13,203    246.6 ps     56.0 ps  218.5 to 274.5 ps
+ahb_hclk SS     516       159.5 ps     12.1 ps  155.2 to 167.3 ps
+ahb_hclk FF     516       103.3 ps     5.9 ps   101.2 to 107.1 ps
 ======== ====== ========= ============ ======== ========================
 
 These come from the delivered netlist and SPEF with the functional SDC in
 OpenSTA (``make handoff-check``, files ``block_func_slow_clocks.tsv`` and
-``block_func_fast_clocks.tsv``). Sign-off's clocks check gives the same
-figures for ``core_clk`` at SS (438.0 ps and 83.3 ps).
+``block_func_fast_clocks.tsv``) at ``d6dce19``. Sign-off's clocks check
+passes on the same database.
 
 =============== ====== ======================================================
 Reset           Active Behaviour at the boundary
@@ -257,28 +258,28 @@ before (case ``liberty_nominal`` of ``make handoff-check-bad``, SS only).
 ================= ======== ======= ======= =======================
 Ports             Figure   SS (ps) FF (ps) Writer's model, SS (ps)
 ================= ======== ======= ======= =======================
-fetch inputs (65) setup    0.0     0.0     +23.2 to +33.8
-fetch inputs (65) hold     0.0     0.0     -27.6 to -24.0
-``fetch_ready``   latest   0.0     0.0     -29.3 to -28.7
-``fetch_ready``   earliest 0.0     0.0     +83.1 to +99.8
-credits (2)       setup    0.0     0.0     +32.1 to +36.3
-credits (2)       hold     0.0     0.0     -30.3 to -25.4
-requests (114)    latest   0.0     0.0     -30.8 to -24.4
-requests (114)    earliest 0.0     0.0     +47.2 to +54.4
-AHB inputs (46)   setup    0.0     0.0     +7.2 to +28.9
-AHB inputs (46)   hold     0.0     0.0     -22.3 to -12.5
-AHB outputs (34)  latest   0.0     0.0     -41.9 to -15.1
-AHB outputs (34)  earliest 0.0     0.0     +28.2 to +481.7
-``core_rst_n``    setup    -27.0   -27.0   +423.5 (rise only)
-``scan_in`` (16)  setup    0.0     0.0     +14.4 to +35.4
-``scan_in`` (16)  hold     0.0     0.0     -29.9 to -14.0
-``scan_out`` (16) latest   0.0     0.0     -31.4 to -24.7
-``scan_out`` (16) earliest 0.0     0.0     +39.1 to +54.5
+fetch inputs (65) setup    0.0     0.0     +25.3 to +28.5
+fetch inputs (65) hold     0.0     0.0     -24.4 to -20.9
+``fetch_ready``   latest   0.0     0.0     -26.5 to -26.0
+``fetch_ready``   earliest 0.0     0.0     +69.8 to +86.6
+credits (2)       setup    0.0     0.0     +31.4 to +32.5
+credits (2)       hold     0.0     0.0     -24.3 to -22.7
+requests (114)    latest   0.0     0.0     -27.6 to -21.8
+requests (114)    earliest 0.0     0.0     +40.8 to +47.6
+AHB inputs (46)   setup    0.0     0.0     +8.4 to +28.0
+AHB inputs (46)   hold     0.0     0.0     -18.6 to -11.2
+AHB outputs (34)  latest   0.0     0.0     -39.5 to -13.7
+AHB outputs (34)  earliest 0.0     0.0     +24.7 to +455.4
+``core_rst_n``    setup    -27.0   -27.0   +366.5
+``scan_in`` (16)  setup    0.0     0.0     +12.5 to +29.1
+``scan_in`` (16)  hold     0.0     0.0     -24.7 to -12.1
+``scan_out`` (16) latest   0.0     0.0     -27.2 to -22.2
+``scan_out`` (16) earliest 0.0     0.0     +36.9 to +46.4
 ================= ======== ======= ======= =======================
 
 A 0.0 is within 0.01 ps. The run was ``make handoff`` and ``make
-handoff-check`` on the final database of ``d57a68e``, which gave the same
-agreement as on the routed freeze design. The agreement shows that
+handoff-check`` within ``make signoff`` at ``d6dce19``, which gave the same
+agreement as on the earlier routed databases. The agreement shows that
 the views carry the block's timing at the budgets' boundary and that the top
 charges the drivers as the views assume. It does not test other drivers or
 loads, and the SRAM arcs inside the block rest on the typical-only SRAM
@@ -310,6 +311,6 @@ Supply
 ------
 
 The grid, its bump feed points and its drop are in Frontage-IPF power grid.
-The block's static drop at 1.25 times the workload's power is 0.91% on VDD
-and 1.10% on VSS of 0.70 V, measured from ideal bump pads. The drop in the
+The block's static drop at 1.25 times the workload's power is 0.97% on VDD
+and 1.17% on VSS of 0.70 V, measured from ideal bump pads. The drop in the
 bumps, the package and the die's own supply comes on top of it.

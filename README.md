@@ -8,7 +8,7 @@ recorded stream, replays that stream to the L2 as prefetches, paced by the
 demand that the core has consumed. It is one flat block, `frontage_ipf`, in
 ASAP7 at 1.1 GHz, built once and stamped 64 times on the server die.
 
-![Routed current RTL by unit after the ECO: the ten SRAMs, each unit's cells in its own colour, and the M8 and M9 supply straps](runs/route-eco-dr24.png)
+![Routed current RTL by unit after the ECO: the ten SRAMs, each unit's cells in its own colour, and the M8 and M9 supply straps](runs/route-rebuild.png)
 
 The specification is `doc/plan.rst` (function, microarchitecture, sizes,
 floorplan, grid and clocking) with `doc/interface.rst` (ports, registers and
@@ -53,22 +53,19 @@ Changes since the freeze, each with its report:
   The current RTL is therefore that of `dfb5959`.
 
 The current RTL (that of `dfb5959`) is routed without violations and taken
-through the ECO and the final stage (`runs/route-eco-dr24.rst`), and the
-sign-off command has run with every group on that database with the flow of
-`d57a68e` (`runs/signoff-routed-dr24.rst`).
+through the ECO, the final stage and the sign-off command with every group
+by `make signoff` (`runs/route-rebuild.rst`).
 
 ## Targets and results
 
-The design is **not signed off**. Rows that name `ed246cb` come from `make signoff`
-in a clean checkout of that commit, the current RTL with the flow of the
-repository (`runs/route-slvt-swaps.rst`). The other figures come from the routed
-current RTL (that of `dfb5959`) with the flow of `d57a68e`. The whole sign-off command ran on that database in
-both modes at the SS, TT and FF corners (`runs/signoff-routed-dr24.rst`):
-25 checks pass, including routing, DRC, LVS, parasitics, clocks, the gate
-simulation of the routed netlist, power and IR, and two stay open in
-`signoff/pending`, setup and hold timing and the slew limit. The run ended
-SIGNOFF FAIL only because the pending rows of the gate simulation and the
-clocks had to be removed, which they now are.
+The design is **not signed off**. Rows that name `d6dce19` come from `make signoff`
+at that commit in a checkout whose build folder started empty: the current RTL
+(that of `dfb5959`) with the flow of the repository (`runs/route-rebuild.rst`).
+The sign-off command ran with every group in both modes at the SS, TT and FF
+corners and ended SIGNOFF OPEN: 28 checks pass, including routing, DRC, LVS,
+parasitics, clocks, the gate simulation of the routed netlist, power and IR,
+and setup slack and the slew limit stay open in `signoff/pending`. Every own
+check of `make signoff` passed.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -77,18 +74,18 @@ clocks had to be removed, which they now are.
 | Trigger-to-prefetch latency | at most 8 cycles | 8 | testbench `latency`, `5f894c0` |
 | Core clock at SS with 5% OCV, placed, current RTL | 909 ps, within 45 ps at placement | WNS -14.4 ps, one failing endpoint, ideal clocks | `runs/route-dr24.rst`, `dfb5959` |
 | Core clock at SS, current RTL after the tree and global route | no negative slack | flow of `dfb5959`: -53.4 ps after the tree, -131.7 ps (TNS -80.3 ns) after global route; flow at HEAD (SLVT tree, swaps after the tree): -45.2 ps and TNS -0.28 ns after the tree, not routed (open) | `runs/route-dr24.rst`, `dfb5959`; `runs/clock-tree-slvt-buffers.rst`, `cd9fc7c` |
-| Core clock at SS, current RTL routed | no negative slack | -111.3 ps (TNS -27.6 ns) after the route, -80.2 ps (TNS -9.05 ns, 508 endpoints) after the ECO's threshold swaps; worst from context 10's `busy` to `lane_line[113]` (open) | `runs/route-slvt-swaps.rst`, `make signoff` at `ed246cb` |
-| Hold, current RTL routed, every corner | no negative slack | +3.3 ps worst over SS, TT and FF, both modes | `runs/route-slvt-swaps.rst`, `ed246cb` |
-| Slew, current RTL routed | at most 320 ps | 45 pins over at SS, 41 at TT, 84 at FF, worst 424.7 ps (open) | `runs/route-slvt-swaps.rst`, `ed246cb` |
-| Clock port skew | at most 45.5 ps (core_clk) | 30.4 ps at SS; insertion 438.0 ps, skew 83.3 ps | `runs/signoff-routed-dr24.rst`, `d57a68e` |
-| Detailed routing | no violations | current RTL: 0 router violations, no antenna violation (3 h 12 min on twelve threads, peak 45.8 GB); freeze design: 0 router and 0 DRC violations | `runs/route-eco-dr24.rst`, `c9d211c`; `runs/signoff-routed.rst`, `a68ee8f` |
+| Core clock at SS, current RTL routed | no negative slack | -130.8 ps (TNS -27.8 ns) after the route, -96.9 ps (TNS -8.48 ns, 496 endpoints) after the ECO's threshold swaps; worst from context 10's `busy` to `lane_line[132]` (open). The same flow gave -80.2 ps on another host (`ed246cb`, `runs/route-slvt-swaps.rst`) | `runs/route-rebuild.rst`, `make signoff` at `d6dce19` |
+| Hold, current RTL routed, every corner | no negative slack | +3.4 ps worst over SS, TT and FF, both modes | `runs/route-rebuild.rst`, `d6dce19` |
+| Slew, current RTL routed | at most 320 ps | 60 pins over at SS, 37 at TT, 66 at FF, worst 534.7 ps (open) | `runs/route-rebuild.rst`, `d6dce19` |
+| Clock port skew | at most 45.5 ps (core_clk) | 18.3 ps at SS; insertion 381.1 ps, skew 83.8 ps | `runs/route-rebuild.rst`, `d6dce19` |
+| Detailed routing | no violations | current RTL: 0 router violations, no antenna violation, DRC and LVS pass (1 h 59 min on twelve threads, peak 43.3 GB) | `runs/route-rebuild.rst`, `d6dce19` |
 | Placed cells | about 110,000 at 12 contexts (first estimate 50,000, corrected); sign-off size check | 110,831 placed and 118,034 routed with the trees and hold buffers (`dfb5959`); 121,222 routed (freeze); size check passes at 111,928 synthesized cells (freeze) | `runs/route-dr24.rst`, `runs/route-eco-dr24.rst`, `runs/signoff-routed.rst` |
 | Outline | 1.5:1 at 52% | core 250.29 x 166.86 um, die 256.77 x 171.18 um, 51.9% at the start | `make check-final`, `runs/signoff-routed.rst` |
-| SLVT share | at most 25% | 16.6% of 118,712 standard cells after the ECO | `make check-final`, `ed246cb` |
-| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | 0.78% VDD and 0.94% VSS at the workload's power; 0.96% VDD and 1.17% VSS at 1.25 times with each SRAM at its stated power | `runs/route-slvt-swaps.rst`, `make ir-maps`, `ed246cb` |
-| Hand-off views | the abstract's port timing equals the block's | within 0.01 ps at SS and FF on 1,178 figures; `core_rst_n` 27 ps pessimistic | `runs/signoff-routed-dr24.rst`, `make handoff-check`, `d57a68e` |
-| Scan shift through every chain | every chain shifts | 16 chains of 13,707 flops on the routed netlist | `make scan-shift`, `d57a68e` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and electrical open; record failed on the figures of the earlier flow, since renewed with `--record --only slack,power` | `runs/route-slvt-swaps.rst`, `make signoff` at `ed246cb` |
+| SLVT share | at most 25% | 16.8% of 118,756 standard cells after the ECO | `make check-final`, `d6dce19` |
+| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | 0.78% VDD and 0.94% VSS at the workload's power; 0.97% VDD and 1.17% VSS at 1.25 times with each SRAM at its stated power | `runs/route-rebuild.rst`, `make ir-maps`, `d6dce19` |
+| Hand-off views | the abstract's port timing equals the block's | within 0.01 ps at SS and FF on 1,178 figures; `core_rst_n` 27 ps pessimistic | `runs/route-rebuild.rst`, `make handoff-check`, `d6dce19` |
+| Scan shift through every chain | every chain shifts | 16 chains of 13,707 flops on the routed netlist | `make scan-shift`, `d6dce19` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, slack and electrical open | `runs/route-rebuild.rst`, `make signoff` at `d6dce19` |
 
 ## Status
 
@@ -100,41 +97,32 @@ passing with the RTL's assertions on, mutants and coverage in the test
 command; the constraints of both modes; the flow from synthesis to GDS and
 the hand-off views (`make handoff`) and their read-back, with scan stitching by location, both
 clock trees with measured balancing, hold repair at three corners, detailed routing without
-violations and fill; a full sign-off run on the routed current RTL in both
-modes (`d57a68e`); our own checks, each seen to fail on its bad inputs, and each
+violations and fill; `make signoff` on the routed current RTL in both
+modes (`d6dce19`); our own checks, each seen to fail on its bad inputs, and each
 run on the routed design.
 
 Open (what the sign-off command judges as a miss is listed in
 `signoff/pending`):
 
-- Setup timing. On the routed current RTL setup misses by 61.0 ps at SS
-  (TNS -7.29 ns, 420 endpoints) after the ECO, which swaps 7,467 cells on
-  paths within 5 ps of failing to SLVT in eight rounds
-  (`runs/signoff-routed-dr24.rst`). Most misses start at a context's `busy`
-  register behind its clock gate, which launches up to 75 ps after the free
-  registers that capture the selection, so the tree's balancing of gated
-  against free branches is the main fix left; the filter compare is down to
-  two endpoints at -49.9 ps and the history read to 11 at -49.3 ps. Per
-  gate, the context branches' means spread over 36 ps and each context's
-  registers over 35 to 55 ps more. SLVT clock buffers cut the insertion by
-  81 ps after the tree and gained 22 ps of WNS there, and threshold swaps
-  right after the tree's repair took its TNS from -13.2 to -0.28 ns
-  (`cd9fc7c`, `runs/clock-tree-slvt-buffers.rst`). Routed and signed in a
-  clean checkout (`ed246cb`), that flow gives -80.2 ps (TNS -9.05 ns, 508
-  endpoints) after the ECO, which swaps only 3,297 cells there, against
-  -61.0 ps with the flow of `d57a68e`, with hold met at every corner and
-  fewer slew misses (`runs/route-slvt-swaps.rst`). Filter copies of the lane lines made the tree stage's TNS
-  worse and are not taken.
-- Hold and slew. Sign-off finds hold at -3.0 ps at SS, -6.0 ps at TT and
-  -8.4 ps at FF (41 endpoints, from `scan_in[9]`), and 125 to 166 pins over
-  the slew limit, on a few long or wide nets whose routed wires the repairs
-  before the route underestimated. The ECO swaps thresholds only. A routing
-  ECO with slew and hold buffers in a session of its own (`make eco-route`,
-  `flow/eco_route.tcl`) brought the flow's FF hold to +8.0 ps before
-  routing. Its router met pins without an access point (DRT-1231) twice,
-  then took 48 minutes and 47.8 GB for its first iteration over the whole
-  block, and it was stopped in the second, so the final stage does not read
-  it (`runs/eco-route-trial.rst`).
+- Setup timing. The routed current RTL misses by 96.9 ps at SS (TNS
+  -8.48 ns, 496 endpoints) after the ECO's threshold swaps
+  (`runs/route-rebuild.rst`); the same flow gave -80.2 ps on another host
+  (`runs/route-slvt-swaps.rst`). Most misses start at a context's `busy`
+  register and end in the context's line registers or the lane registers.
+  After the tree, with estimated wires, only 25 endpoints fail and none of
+  them start at `busy`, so the cone from `busy` through the three lane
+  selections and their 46-bit multiplexers is short of time only with its
+  routed wires. Seven of the twelve `busy` registers have under 7 ps of
+  slack at their own input, so clock skew cannot pay for it, and the next
+  fix is in the RTL. A setup repair on all 693 failing endpoints in the
+  routing ECO printed no pass in ten minutes and was taken out again.
+- Slew. 60 pins at SS, 37 at TT and 66 at FF are over the 320 ps limit,
+  worst 534.7 ps, on long or wide nets whose routed wires the repairs before
+  the route underestimated. The ECO swaps thresholds only. The routing ECO
+  (`make eco-route`, `flow/eco_route.tcl`) found 73 slew violations on this
+  database and buffered 72 nets in 54 s, but its router takes about as long
+  as the full route, so the final stage does not read it yet
+  (`runs/eco-route-trial.rst`, `runs/route-rebuild.rst`).
 - The prefetch rate has little margin (DR-24, fixed in the scheduler at
   `dfb5959`). Seeds 1 to 10 and the gate simulation's random starts give
   2,000 prefetches per 1,000 cycles with no idle port cycle, but ten of
@@ -146,10 +134,11 @@ Open (what the sign-off command judges as a miss is listed in
   them (`doc/plan.rst`, Testbench): an ASID bit inverted at ingress (4 in
   the current draw) and a context's clock-gate enable stuck at 1 (109),
   which `make bench` catches with `tb/gate_checks.sv`.
-- The detailed route of the current RTL needs 3 h 12 min on twelve threads
-  and peaks at 45.8 GB, within 2 GB of the machine's memory; its first
-  iteration's violations are 54% on M2, where pin access in the dense rows
-  starts them (`runs/route-dr24.rst`, `runs/route-eco-dr24.rst`).
+- The detailed route of the current RTL needs 1 to 3 hours on twelve
+  threads, depending on the host, and peaks at 43 to 46 GB of the
+  machine's 48. The first iteration's violations are mostly on M2, where
+  pin access in the dense rows starts them (`runs/route-dr24.rst`,
+  `runs/route-rebuild.rst`).
 - Hand-off: the LEF has not been routed to in a chip top, and the flow's own
   GDS (`make gds`, which sign-off reads) still carries the clock corridor's
   placement blockages on 31/0, a layer outside the platform's map. The
@@ -167,10 +156,10 @@ coverage checks on the RTL, the four-state reset simulation of the synthesized n
 with its bad input, the flow from synthesis through placement, the sign-off
 command's early checks on the placed database, and the placement check with
 its bad inputs. The steps run four at a time, so the flow through
-placement bounds the time. Rehearsals in a clean clone with an empty HOME
-took 35 and 40 minutes at `a6dfe41` and `09924d4`, and 50 minutes at
-`751f3a6` beside two clock-tree runs and a synthesis, with synthesis at 12
-minutes and global placement at 24. Other targets:
+placement bounds the time. CI took 29 minutes at `f6836ee`. On the host of
+`runs/route-rebuild.rst` the flow through placement alone took 24.6 minutes
+(synthesis 6.5, power grid 1.8, global placement 12.4 and placement 3.4), so
+CI stays above the 20 minutes aimed at. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -181,7 +170,7 @@ minutes and global placement at 24. Other targets:
 | `make setup-classes` | the failing setup endpoints at SS on `CLASS_DB` (default the tree stage's database; `CLASS_PARASITICS=global_routing` after global route), counted by launching and capturing register with their worst slack and mean clock skew |
 | `make handoff` | the hand-off views under `build/handoff/` from `build/flow/6_final.*` alone: GDS, LEF, late and early Liberty at the slow and fast corners (each corner in sessions of its own), netlists with and without physical cells, SPEF of each corner and the SDC of each mode |
 | `make handoff-check`, `handoff-check-bad` | reads each view back in a session of its own and compares the abstract's port timing in a one-instance top with the block's netlist and SPEF, with bad cases in `tests/cases/handoff_check/` |
-| `make signoff` | every stage to GDS, then the full `signoff run` and every own check below; it fails if any step fails |
+| `make signoff` | every stage to GDS, then the full `signoff run` and every own check below, those that do not read the command's results beside it; it fails if any step fails |
 | `make check-placed`, `check-placed-bad` | holds the placed design and the flow settings to the floorplan and scan targets, and shows that the check fails on each bad case in `tests/cases/placed_check/` |
 | `make check-final`, `check-final-bad` | the SLVT share (at most 25%), the starting utilization against 52% and the outline's 1.5:1 ratio on the final database, with bad cases in `tests/cases/final_check/` |
 | `make scan-shift`, `scan-shift-bad` | an Icarus simulation that shifts a pattern through every scan chain of the final netlist, with a broken and a shortened chain in `tests/cases/scan_shift/` |
