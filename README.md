@@ -156,7 +156,8 @@ coverage checks on the RTL, the four-state reset simulation of the synthesized n
 with its bad input, the flow from synthesis through placement, the sign-off
 command's early checks on the placed database, and the placement check with
 its bad inputs. The steps run four at a time, so the flow through
-placement bounds the time. CI took 29 minutes at `f6836ee`. On the host of
+placement bounds the time. CI took 29 minutes at `f6836ee`, and a rehearsal
+in a clean clone with an empty HOME 27 minutes at `9450d84`. On the host of
 `runs/route-rebuild.rst` the flow through placement alone took 24.6 minutes
 (synthesis 6.5, power grid 1.8, global placement 12.4 and placement 3.4), so
 CI stays above the 20 minutes aimed at. Other targets:
