@@ -205,7 +205,9 @@ power-groups-bad:
 # Every stage to GDS, the sign-off command with every group, and the own
 # checks. The checks that do not read the command's results run beside it.
 # Each step runs even when one before it fails, and the target fails if any
-# did.
+# did. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a
+# change that moves the main figures.
+SIGNOFF_FLAGS ?=
 SIGNOFF_BESIDE = check-final check-final-bad scan-shift scan-shift-bad four-state four-state-bad \
   handoff handoff-check handoff-check-bad
 SIGNOFF_AFTER = ir-maps ir-maps-bad power-groups power-groups-bad
@@ -214,7 +216,7 @@ SIGNOFF_AFTER = ir-maps ir-maps-bad power-groups power-groups-bad
 signoff: gds views bump-sources
 	@mkdir -p build/logs; \
 	status=0; \
-	signoff run $(CONFIG) > build/logs/signoff_run.log 2>&1 & run=$$!; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) > build/logs/signoff_run.log 2>&1 & run=$$!; \
 	for step in $(SIGNOFF_BESIDE); do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \

@@ -1,10 +1,11 @@
-# Slew and hold repairs of the ECO, routed on the swapped database
+# Slew and hold repairs of the ECO, and the routing of every change since the
+# swapped database
 
 source flow/common.tcl
 source flow/corners.tcl
 
 read_corner_libraries
-read_db $build/5_eco.odb
+read_db $build/5_eco_setup.odb
 set block [ord::get_db_block]
 read_constraints $sdc_file
 source $platform/setRC.tcl
@@ -25,9 +26,12 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 
 # Nets and cells before the repairs
-proc net_pins {} {
+# The setup repair (flow/eco_setup.tcl) made its changes in a session of its
+# own, so the swapped database is read into a second database here and the
+# changes of both sessions are counted against it.
+proc net_pins {block} {
   set pins {}
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
     }
@@ -40,16 +44,19 @@ proc net_pins {} {
   return $pins
 }
 
-proc instance_places {} {
+proc instance_places {block} {
   set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation] [$inst getOrient]]
   }
   return $places
 }
 
-set pins_before [net_pins]
-set places_before [instance_places]
+set swapped [odb::dbDatabase_create]
+odb::read_db $swapped $build/5_eco.odb
+set pins_before [net_pins [[$swapped getChip] getBlock]]
+set places_before [instance_places [[$swapped getChip] getBlock]]
+odb::dbDatabase_destroy $swapped
 
 # Slew and hold repairs
 # The test pins are free, so that the scan enable's tree and the shift
@@ -69,7 +76,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $places_before $name]
-      && [lindex [dict get $places_before $name] 0] == [[$inst getMaster] getName]} {
+      && [lindex [dict get $places_before $name] 0] == [[$inst getMaster] getWidth]} {
     if {[$inst getPlacementStatus] == "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -87,8 +94,8 @@ check_placement -verbose
 # Nets back to the router
 # Every net whose pins changed goes back, and so does every net of a cell
 # that is new or moved or lies within a site of one.
-set places_after [instance_places]
-set pins_after [net_pins]
+set places_after [instance_places $block]
+set pins_after [net_pins $block]
 set touched {}
 dict for {name place} $places_after {
   if {![dict exists $places_before $name] || [dict get $places_before $name] != $place} {
@@ -159,6 +166,25 @@ if {[file exists $pins_file]} {
     }
   }
 }
+# Scan enable nets
+# In two runs the router stopped on the scan enable pins of five registers,
+# one a session, that lay 3.6 to 33 um from any change. Every net that
+# reaches a scan enable pin therefore goes back to the router.
+set enable_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] == "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] == "SE"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+      incr enable_nets
+      break
+    }
+  }
+}
+puts "Scan enable nets rerouted: $enable_nets"
 puts "Cells new or moved: [dict size $touched]"
 puts "Cells beside them: [expr {[dict size $neighbours] - [dict size $touched]}]"
 puts "Nets rerouted: $rerouted"
@@ -167,7 +193,11 @@ puts "Nets rerouted: $rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco_route_congestion.rpt
 set start [clock seconds]
 set route_log $reports/eco_route_drt.log
-set failed [catch {tee -file $route_log {detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1}} message]
+# The command is built as a list, so that the report's path is substituted:
+# inside braces the router took it literally and stopped with ODB-0269
+# after routing.
+set failed [catch {tee -file $route_log [list detailed_route -output_drc $reports/eco_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1]} message]
 puts "Detailed routing: [expr {[clock seconds] - $start}] s"
 set channel [open $route_log]
 set unreachable [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]

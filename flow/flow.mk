@@ -68,19 +68,21 @@ $(eval $(call flow_stage,4_cts.odb,cts_repair,$(FLOW_BUILD)/4_cts_tree.odb flow/
 $(eval $(call flow_stage,5_grt.odb,global_route,$(FLOW_BUILD)/4_cts.odb flow/corners.tcl flow/clock_groups.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,5_route.odb,detail_route,$(FLOW_BUILD)/5_grt.odb flow/corners.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,5_eco.odb,eco,$(FLOW_BUILD)/5_route.odb flow/eco_apply.tcl flow/extraction.tcl flow/corners.tcl $(FLOW_SDC)))
-$(eval $(call flow_stage,6_final.odb,final,$(FLOW_BUILD)/5_eco.odb flow/extraction.tcl flow/corners.tcl $(FLOW_SDC)))
+$(eval $(call flow_stage,5_eco_setup.odb,eco_setup,$(FLOW_BUILD)/5_eco.odb $(FLOW_SDC)))
+$(eval $(call flow_stage,6_final.odb,final,$(FLOW_BUILD)/5_eco_route.odb flow/extraction.tcl flow/corners.tcl $(FLOW_SDC)))
 
 # The detailed route and the ECO's route take most of the flow's time and
 # run alone, on more threads. Their results repeat at this count.
 ROUTE_THREADS ?= 12
-$(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_setup.odb $(FLOW_BUILD)/5_eco_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 
 # Routing ECO
-# Slew and hold buffers on the swapped database, routed again. The final
-# stage does not read it yet, since no run of it has finished routing. A
-# session that meets pins without an access point lists them and stops,
-# and the next one reroutes their nets too. Three sessions at most.
-$(FLOW_BUILD)/5_eco_route.odb: $(call flow_stamp,flow/eco_route.tcl flow/common.tcl flow/corners.tcl $(FLOW_BUILD)/5_eco.odb $(FLOW_SDC))
+# Setup and slew repairs at the slow corner on the swapped database
+# (5_eco_setup.odb), then slew and hold buffers at the three corners, and
+# every change routed again. A session that meets pins without an access
+# point lists them and stops, and the next one reroutes their nets too.
+# Three sessions at most.
+$(FLOW_BUILD)/5_eco_route.odb: $(call flow_stamp,flow/eco_route.tcl flow/common.tcl flow/corners.tcl $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_setup.odb $(FLOW_SDC))
 	@mkdir -p $(FLOW_LOGS)
 	rm -f $(FLOW_BUILD)/5_eco_route_pins.txt
 	@for session in 1 2 3; do \
