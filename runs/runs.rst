@@ -46,6 +46,7 @@ Run                                Contexts  Stage        WNS (ps)  TNS (ns)   H
 ``global-route-slvt-swaps``        12        global route -84.6     -22.95     9.2   0        \-     118,712    16,413
 ``route-slvt-swaps``               12        detailed     -80.2     -9.05      3.3   \-       0      118,712    16,413
 ``route-rebuild``                  12        detailed     -96.9     -8.48      3.4   \-       0      118,756    16,414
+``eco-setup-route``                12        detailed     -97.9     -5.22      6.8   \-       0      118,872    16,439
 ================================== ========= ============ ========= ========== ===== ======== ====== ========== ============
 
 The records:
@@ -120,3 +121,6 @@ The records:
   classes that start at a context's ``busy`` register, a setup repair in
   the routing ECO that was stopped before routing, and ``make signoff`` on
   the swap ECO's database.
+- ``eco-setup-route.rst``: setup and slew repair at the slow corner alone
+  on the swap ECO's database, the routing ECO that routes it, its pins
+  without an access point, and ``make signoff`` on its result.

@@ -8,7 +8,7 @@ recorded stream, replays that stream to the L2 as prefetches, paced by the
 demand that the core has consumed. It is one flat block, `frontage_ipf`, in
 ASAP7 at 1.1 GHz, built once and stamped 64 times on the server die.
 
-![Routed current RTL by unit after the ECO: the ten SRAMs, each unit's cells in its own colour, and the M8 and M9 supply straps](runs/route-rebuild.png)
+![Routed current RTL by unit after the routing ECO: the ten SRAMs, each unit's cells in its own colour, and the M8 and M9 supply straps](runs/eco-setup-route.png)
 
 The specification is `doc/plan.rst` (function, microarchitecture, sizes,
 floorplan, grid and clocking) with `doc/interface.rst` (ports, registers and
@@ -53,19 +53,21 @@ Changes since the freeze, each with its report:
   The current RTL is therefore that of `dfb5959`.
 
 The current RTL (that of `dfb5959`) is routed without violations and taken
-through the ECO, the final stage and the sign-off command with every group
-by `make signoff` (`runs/route-rebuild.rst`).
+through the ECOs, the final stage and the sign-off command with every group
+by `make signoff` (`runs/eco-setup-route.rst`).
 
 ## Targets and results
 
-The design is **not signed off**. Rows that name `d6dce19` come from `make signoff`
-at that commit in a checkout whose build folder started empty: the current RTL
-(that of `dfb5959`) with the flow of the repository (`runs/route-rebuild.rst`).
-The sign-off command ran with every group in both modes at the SS, TT and FF
-corners and ended SIGNOFF OPEN: 28 checks pass, including routing, DRC, LVS,
-parasitics, clocks, the gate simulation of the routed netlist, power and IR,
-and setup slack and the slew limit stay open in `signoff/pending`. Every own
-check of `make signoff` passed.
+The design is **not signed off**. Rows that name `56c4abf` come from `make
+signoff SIGNOFF_FLAGS=--record` at that commit: the current RTL (that of
+`dfb5959`), with the stages up to the swap ECO from a build that started
+empty at `d6dce19` (same scripts) and the setup ECO, routing ECO and final
+stage of `56c4abf` (`runs/eco-setup-route.rst`). The sign-off command ran
+with every group in both modes at the SS, TT and FF corners and ended
+SIGNOFF OPEN: 27 checks pass, including routing, DRC, LVS, parasitics,
+clocks, the gate simulation of the routed netlist, power and IR, and setup
+slack and the slew limit stay open in `signoff/pending`. Every own check of
+`make signoff` passed. Rows that name `d6dce19` come from the run before.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -74,18 +76,18 @@ check of `make signoff` passed.
 | Trigger-to-prefetch latency | at most 8 cycles | 8 | testbench `latency`, `5f894c0` |
 | Core clock at SS with 5% OCV, placed, current RTL | 909 ps, within 45 ps at placement | WNS -14.4 ps, one failing endpoint, ideal clocks | `runs/route-dr24.rst`, `dfb5959` |
 | Core clock at SS, current RTL after the tree and global route | no negative slack | flow of `dfb5959`: -53.4 ps after the tree, -131.7 ps (TNS -80.3 ns) after global route; flow at HEAD (SLVT tree, swaps after the tree): -45.2 ps and TNS -0.28 ns after the tree, not routed (open) | `runs/route-dr24.rst`, `dfb5959`; `runs/clock-tree-slvt-buffers.rst`, `cd9fc7c` |
-| Core clock at SS, current RTL routed | no negative slack | -130.8 ps (TNS -27.8 ns) after the route, -96.9 ps (TNS -8.48 ns, 496 endpoints) after the ECO's threshold swaps; worst from context 10's `busy` to `lane_line[132]` (open). The same flow gave -80.2 ps on another host (`ed246cb`, `runs/route-slvt-swaps.rst`) | `runs/route-rebuild.rst`, `make signoff` at `d6dce19` |
-| Hold, current RTL routed, every corner | no negative slack | +3.4 ps worst over SS, TT and FF, both modes | `runs/route-rebuild.rst`, `d6dce19` |
-| Slew, current RTL routed | at most 320 ps | 60 pins over at SS, 37 at TT, 66 at FF, worst 534.7 ps (open) | `runs/route-rebuild.rst`, `d6dce19` |
+| Core clock at SS, current RTL routed | no negative slack | -130.8 ps (TNS -27.8 ns) after the route, -96.9 ps (TNS -8.48 ns, 496 endpoints) after the threshold swaps (`d6dce19`), -97.9 ps (TNS -5.22 ns, 285 endpoints) after the setup repair at SS and the routing ECO; worst from context 2's `lines[7]` to `lane_line[126]` through a clone of that repair (open) | `runs/route-rebuild.rst`, `runs/eco-setup-route.rst`, `make signoff` at `56c4abf` |
+| Hold, current RTL routed, every corner | no negative slack | +6.8 ps worst over SS, TT and FF, both modes | `runs/eco-setup-route.rst`, `56c4abf` |
+| Slew, current RTL routed | at most 320 ps | 8 pins over at SS, TT and FF, worst 374.3 ps, on inputs of cells that the routing ECO added (open; 60, 37 and 66 pins before it) | `runs/eco-setup-route.rst`, `56c4abf` |
 | Clock port skew | at most 45.5 ps (core_clk) | 18.3 ps at SS; insertion 381.1 ps, skew 83.8 ps | `runs/route-rebuild.rst`, `d6dce19` |
 | Detailed routing | no violations | current RTL: 0 router violations, no antenna violation, DRC and LVS pass (1 h 59 min on twelve threads, peak 43.3 GB) | `runs/route-rebuild.rst`, `d6dce19` |
 | Placed cells | about 110,000 at 12 contexts (first estimate 50,000, corrected); sign-off size check | 110,831 placed and 118,034 routed with the trees and hold buffers (`dfb5959`); 121,222 routed (freeze); size check passes at 111,928 synthesized cells (freeze) | `runs/route-dr24.rst`, `runs/route-eco-dr24.rst`, `runs/signoff-routed.rst` |
 | Outline | 1.5:1 at 52% | core 250.29 x 166.86 um, die 256.77 x 171.18 um, 51.9% at the start | `make check-final`, `runs/signoff-routed.rst` |
-| SLVT share | at most 25% | 16.8% of 118,756 standard cells after the ECO | `make check-final`, `d6dce19` |
-| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | 0.78% VDD and 0.94% VSS at the workload's power; 0.97% VDD and 1.17% VSS at 1.25 times with each SRAM at its stated power | `runs/route-rebuild.rst`, `make ir-maps`, `d6dce19` |
-| Hand-off views | the abstract's port timing equals the block's | within 0.01 ps at SS and FF on 1,178 figures; `core_rst_n` 27 ps pessimistic | `runs/route-rebuild.rst`, `make handoff-check`, `d6dce19` |
-| Scan shift through every chain | every chain shifts | 16 chains of 13,707 flops on the routed netlist | `make scan-shift`, `d6dce19` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, slack and electrical open | `runs/route-rebuild.rst`, `make signoff` at `d6dce19` |
+| SLVT share | at most 25% | 17.0% of 118,872 standard cells after the routing ECO | `make check-final`, `56c4abf` |
+| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | 0.79% VDD and 0.94% VSS at the workload's power; 0.97% VDD and 1.17% VSS at 1.25 times with each SRAM at its stated power | `runs/eco-setup-route.rst`, `make ir-maps`, `56c4abf` |
+| Hand-off views | the abstract's port timing equals the block's | 0.0 ps at SS and FF on 1,178 figures each, to the comparison's 0.1 ps; `core_rst_n` 27 ps pessimistic | `runs/eco-setup-route.rst`, `runs/route-rebuild.rst`, `make handoff-check` |
+| Scan shift through every chain | every chain shifts | 16 chains of 13,707 flops on the routed netlist | `make scan-shift`, `56c4abf` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack and electrical open (record written by the run) | `runs/eco-setup-route.rst`, `make signoff` at `56c4abf` |
 
 ## Status
 
@@ -98,31 +100,30 @@ command; the constraints of both modes; the flow from synthesis to GDS and
 the hand-off views (`make handoff`) and their read-back, with scan stitching by location, both
 clock trees with measured balancing, hold repair at three corners, detailed routing without
 violations and fill; `make signoff` on the routed current RTL in both
-modes (`d6dce19`); our own checks, each seen to fail on its bad inputs, and each
+modes (`56c4abf`); our own checks, each seen to fail on its bad inputs, and each
 run on the routed design.
 
 Open (what the sign-off command judges as a miss is listed in
 `signoff/pending`):
 
-- Setup timing. The routed current RTL misses by 96.9 ps at SS (TNS
-  -8.48 ns, 496 endpoints) after the ECO's threshold swaps
-  (`runs/route-rebuild.rst`); the same flow gave -80.2 ps on another host
-  (`runs/route-slvt-swaps.rst`). Most misses start at a context's `busy`
-  register and end in the context's line registers or the lane registers.
-  After the tree, with estimated wires, only 25 endpoints fail and none of
-  them start at `busy`, so the cone from `busy` through the three lane
-  selections and their 46-bit multiplexers is short of time only with its
-  routed wires. Seven of the twelve `busy` registers have under 7 ps of
-  slack at their own input, so clock skew cannot pay for it, and the next
-  fix is in the RTL. A setup repair on all 693 failing endpoints in the
-  routing ECO printed no pass in ten minutes and was taken out again.
-- Slew. 60 pins at SS, 37 at TT and 66 at FF are over the 320 ps limit,
-  worst 534.7 ps, on long or wide nets whose routed wires the repairs before
-  the route underestimated. The ECO swaps thresholds only. The routing ECO
-  (`make eco-route`, `flow/eco_route.tcl`) found 73 slew violations on this
-  database and buffered 72 nets in 54 s, but its router takes about as long
-  as the full route, so the final stage does not read it yet
-  (`runs/eco-route-trial.rst`, `runs/route-rebuild.rst`).
+- Setup timing. The routed current RTL misses by 97.9 ps at SS (TNS
+  -5.22 ns, 285 endpoints) after the setup repair at SS alone and the
+  routing ECO (`runs/eco-setup-route.rst`); after the threshold swaps alone
+  it missed by 96.9 ps (TNS -8.48 ns, 496 endpoints,
+  `runs/route-rebuild.rst`). The repair saw +8.8 ps on the swap ECO's
+  extraction, but its clones and buffers had no parasitics there, and the
+  worst routed path now runs through a clone whose input wire alone costs
+  89 ps. A second round without clones and buffers stopped with signal 11
+  in `repair_timing` at its first move. Before this repair most misses
+  started at a context's `busy` register and ended in the context's line
+  registers or the lane registers; after the tree, with estimated wires,
+  only 25 endpoints failed and none started at `busy`, so the cone from
+  `busy` through the three lane selections and their 46-bit multiplexers
+  is short of time only with its routed wires (`runs/route-rebuild.rst`).
+- Slew. 8 pins at each of SS, TT and FF are over the 320 ps limit, worst
+  374.3 ps, on the inputs of clones and buffers that the routing ECO added
+  (60, 37 and 66 pins before it). The routing ECO now routes its changes in
+  one session of about 70 minutes here (`runs/eco-setup-route.rst`).
 - The prefetch rate has little margin (DR-24, fixed in the scheduler at
   `dfb5959`). Seeds 1 to 10 and the gate simulation's random starts give
   2,000 prefetches per 1,000 cycles with no idle port cycle, but ten of
@@ -166,7 +167,7 @@ CI stays above the 20 minutes aimed at. Other targets:
 |---|---|
 | `make bench` | builds the testbench with Verilator, with the RTL's assertions, the clock-gate checks of `tb/gate_checks.sv` and the count of idle L2 port cycles by reason of `tb/idle_reasons.sv`, and runs every run; `PLUSARGS=+seed=N` draws another stimulus and `POWERUP_SEED=N` starts the unreset flops and the SRAM models from random values |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow stages up to placement, each saving a database under `build/flow/` (placement is global placement with scan stitching, then repair and legalization) |
-| `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the clock trees of SLVT buffers, balanced by measured arrival, with the chains regrouped by clock leaf; in a second session a bounded setup repair, threshold swaps on paths near failing and hold repair at SS, TT and FF; global routing on M2 to M7; detailed routing with antenna repair (on `ROUTE_THREADS`, default 12); the ECO on the routed database (threshold swaps to SLVT on paths near failing, which keep every wire); fill and the final database; and the GDS (`make final-picture` draws the unit map, `make final-wires-picture` the routed wires) |
+| `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the clock trees of SLVT buffers, balanced by measured arrival, with the chains regrouped by clock leaf; in a second session a bounded setup repair, threshold swaps on paths near failing and hold repair at SS, TT and FF; global routing on M2 to M7; detailed routing with antenna repair (on `ROUTE_THREADS`, default 12); the ECO on the routed database (threshold swaps to SLVT on paths near failing, which keep every wire), then setup and slew repair at SS alone (`flow/eco_setup.tcl`) and the routing ECO (`flow/eco_route.tcl`: slew and hold repair at SS, TT and FF, legalization and the changed nets routed again); fill and the final database; and the GDS (`make final-picture` draws the unit map, `make final-wires-picture` the routed wires) |
 | `make clock-report` | the clock arrival at SS by group (SRAMs, each kind of gated branch, free and port registers) on `CLOCK_DB` (default the tree stage's database), as the tree and global-route stages report it |
 | `make setup-classes` | the failing setup endpoints at SS on `CLASS_DB` (default the tree stage's database; `CLASS_PARASITICS=global_routing` after global route), counted by launching and capturing register with their worst slack and mean clock skew |
 | `make handoff` | the hand-off views under `build/handoff/` from `build/flow/6_final.*` alone: GDS, LEF, late and early Liberty at the slow and fast corners (each corner in sessions of its own), netlists with and without physical cells, SPEF of each corner and the SDC of each mode |
