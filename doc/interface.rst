@@ -68,16 +68,16 @@ Kind    Name     Outcome
 ======= ======== ====================================================================
 00      COUNT    only ``demand`` is used
 01      MISS     a retire-order L1 instruction miss on ``line``, plus ``demand``
-10      BREAK    the program's flow broke (a context switch or an exception): open
+10      BREAK    the program's flow broke (a context switch or an exception). Open
                  regions are closed and a stream-break record follows, plus ``demand``
 11      reserved taken and treated as COUNT
 ======= ======== ====================================================================
 
 The ``demand`` field of each kind counts toward the window count of the row
 being built in RECORD and REPLAY, and toward the pacing of each active context
-in REPLAY.
-In IDLE and PAUSE, and during the index sweep, transfers are taken and have no
-effect. A MISS whose line lies outside the address bounds is treated as COUNT.
+in REPLAY. In IDLE and PAUSE, and during the index sweep, transfers are taken
+and have no effect. A MISS whose line lies outside the address bounds is
+treated as COUNT.
 
 ``fetch_ready`` is low while the core domain is in reset and for the two cycles
 of its reset synchronizer, and is then high, except after a BREAK in RECORD or
@@ -99,17 +99,17 @@ Bits    Field    Meaning
 [45:0]  line     line address to prefetch
 [53:46] row      history row of the record that the line came from
 [54]    first    the line came from one of the rows released at the trigger
-[55]    parity   even parity: the XOR of bits [55:0] is 0
+[55]    parity   even parity, with the XOR of bits [55:0] equal to 0
 ======= ======== ==================================================================
 
-Each port has a credit counter that starts at the L2's request queue depth,
-a parameter ``L2_QUEUE_DEPTH`` with a default of 8. A request is sent only while
-the counter is above zero and takes one credit. The L2 returns one credit at
-most per cycle per port, as a one-cycle pulse of ``prefetchN_credit``, and each
-pulse adds one. A credit returned while the counter is already at the depth is
-an error. The extra credit is dropped, and the counter stays at the depth, or
-falls by one if a request is sent in the same cycle. STATUS.CREDIT_ERROR is
-then set until the next core reset.
+Each port has a credit counter that starts at the L2's request queue depth, a
+parameter ``L2_QUEUE_DEPTH`` with a default of 8. A request is sent only while
+the counter is above zero and takes one credit. The L2 returns at most one
+credit per cycle on each port, as a one-cycle pulse of ``prefetchN_credit``,
+and each pulse adds one. A credit returned while the counter is already at the
+depth is an error. The extra credit is dropped, and the counter stays at the
+depth, or falls by one if a request is sent in the same cycle.
+STATUS.CREDIT_ERROR is then set until the next core reset.
 
 ``core_rst_n`` also resets the L2's request queues for both ports, so that no
 credit is outstanding when the counters reload. Credit pulses during a core
@@ -126,7 +126,7 @@ is sent in PAUSE.
 Registers
 ---------
 
-The registers sit in the AHB domain at word offsets ``ahb_haddr[5:0]``. The
+The registers are in the AHB domain at word offsets ``ahb_haddr[5:0]``. The
 configuration registers (CONTROL, WINDOW_SIZE and the bounds) are sent to the
 core as one block whenever one of them changes, and the core uses the last block
 it received. Counters are read from the latest snapshot.
@@ -204,8 +204,9 @@ insert and a lookup on one index set       The insert's write takes the cycle, a
                                            falls in it is not looked up (LOOKUPS_SKIPPED). Lookups in later
                                            cycles see the inserted way.
 two inserts to one set in consecutive      A miss whose index read came before the previous insert's write
-cycles                                     makes no insert, so the second insert does not work from stale
-                                           data. The row's stream start stays available to later misses.
+cycles                                     makes no insert, which keeps the second insert from working on
+                                           stale data. The row's stream start stays available to later
+                                           misses.
 two or three lanes on one line             The oldest lane is kept and the later ones are dropped as
                                            filtered.
 filter compare and filter insert in        The filter decides over two cycles. In the first, a line is
@@ -224,7 +225,7 @@ CONTROL write during a handshake           CONTROL reads back the new value at o
 bound written one word at a time           Nothing changes until the HI word is written, and both words then
                                            take effect together in the same configuration block.
 two triggers for one stream                The later hit is covered by the first context's span and
-                                           confirms it, so a stream holds one context.
+                                           confirms it. A stream therefore holds one context.
 BREAK and a record write                   The recorder writes the open regions and then the stream-break
                                            record, one a cycle, while ``fetch_ready`` is low.
 ========================================== ==============================================================

@@ -33,9 +33,9 @@ opened. A recorded miss whose region is already open sets its line's bit in
 that region's footprint. A recorded miss in any other region opens a new region
 with the miss's line as its first line. If four regions are open, the oldest is
 closed first and written to the history. Regions therefore close in the order
-they were opened, and the history slot of a region is known when it opens. It
-is the write pointer plus the number of regions open ahead of it. With a miss
-in a new region every cycle, one record is written every cycle.
+they were opened, and a region's history slot is known when it opens, as the
+write pointer plus the number of regions open ahead of it. With a miss in a new
+region every cycle, one record is written every cycle.
 
 A record is 64 bits:
 
@@ -49,11 +49,11 @@ Bits    Field   Meaning
                 footprints), 10 stream break
 ======= ======= ==========================================================
 
-The type of a footprint record gives its line count, which the recorder
-forms from the closing region when it registers the write. A replay context
-reading the record then needs no count of its lines (see History read stage
-below). Because the opening line is always set, a record holds one
-line fewer without it.
+The type field gives a footprint record's line count. The recorder forms it
+from the closing region when it registers the write, and a replay context that
+reads the record then does not count its lines (see History read stage below).
+Because the opening line is always set, a record holds one line fewer without
+it.
 
 A BREAK transfer (see Fetch port in the interface specification) closes all
 open regions, oldest first and one per cycle, and then writes a stream-break
@@ -61,11 +61,11 @@ record, whose other fields are zero. The fetch port is not ready while these
 records are written. A replay context that reads a stream-break record ends its
 stream.
 
-Leaving for IDLE discards the open regions without writing them. PAUSE keeps
-them open.
+A change to IDLE discards the open regions without writing them, and PAUSE
+keeps them open.
 
 A miss outside the address bounds is not recorded and not looked up. Its demand
-count still counts.
+field is still counted.
 
 History and window table
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,11 +104,11 @@ Way bits Field   Meaning
 For a line ``L`` and ASID ``A`` the set is L[7:0] xor L[15:8] xor A[7:0] and
 the partial tag is L[22:16] xor L[29:23] xor L[36:30]. A lookup hits a way that
 is valid and matches both ASID and tag. A line of the same ASID and set with a
-different tag fold hits one given way with a probability of 1 in 128. A
-lookup into a full set of one ASID therefore hits falsely about 4 times in 128
-(3.1%). A false hit, and a pointer that the lap bit cannot tell apart from a
-newer one, is caught by the first-record check below. It ends as a cancelled
-context and not as a wrong prefetch.
+different tag fold hits a given way with a probability of 1 in 128. A lookup
+into a full set of one ASID therefore hits falsely about 4 times in 128 (3.1%).
+A false hit, or a pointer that the lap bit cannot tell apart from a newer one,
+is caught by the first-record check below and ends as a cancelled context
+rather than a wrong prefetch.
 
 An insert reads its set, chooses a way and writes the whole set back. The way
 is the lowest-numbered one in the first of these classes that is not empty:
@@ -303,7 +303,7 @@ Trigger path
 
 Edge 0 is the clock edge at which the trigger's fetch transfer is taken. The
 first prefetch other than the trigger line is taken by the L2 at edge 8, which
-meets the target of eight with no edge to spare.
+meets the specification's target of eight edges with none to spare.
 
 ==== ==========================================================================
 Edge Registered at this edge
@@ -323,16 +323,16 @@ Edge Registered at this edge
 The trigger's reads have priority over other context reads, but a record write
 to the same bank still wins. The trigger read takes ports 0 and 1, and the
 grants there are dropped only when the trigger does read. Because the grants
-are formed before the trigger is known, a context granted on port 0 or 1
-sits out the arbitration of a cycle with a possible trigger, so that it does
-not lose that cycle's read as well. Port 2 drops a grant on the trigger's
-banks whenever a trigger is possible, which keeps its bank compare short.
-Without these rules the supply fell below two lines a cycle for long enough
-to drain the queue (DR-24 in the design review). The target excludes such
-contention, and also lines of other contexts that win the selection lanes first
-or wait in the issue queue ahead of the trigger's. Under full load the queue
-holds a backlog of 10 to 13 lines, and a trigger's first line then reaches the
-L2 a few cycles later.
+are formed before the trigger is known, a context granted on port 0 or 1 sits
+out the arbitration of a cycle with a possible trigger, so that it does not
+lose that cycle's read as well. Port 2 drops a grant on the trigger's banks
+whenever a trigger is possible, which keeps its bank compare short. Without
+these rules the supply fell below two lines a cycle for long enough to drain
+the queue (DR-24 in the design review). The target excludes such contention,
+and also lines of other contexts that win the selection lanes first or wait in
+the issue queue ahead of the trigger's. Under full load a trigger's first line
+also waits behind the queue's backlog (see Units) and reaches the L2 a few
+cycles later.
 
 Because the records at ``P`` and ``P + 1`` are both read at edge 3, the first
 useful line is ready at edge 5 even when the trigger's record holds no other
@@ -350,8 +350,9 @@ verdict stage keeps in the same cycle. For example, when two contexts send the
 same line one cycle apart, the first copy is kept at edge 7 and the second,
 compared in the cycle before edge 7, is dropped at edge 8.
 
-Clock gates sit on each context, each filter entry, the recorder's regions
-and the register file. The test enable of each gate follows ``scan_enable``.
+Clock gates are placed on each context, each filter entry, the recorder's
+regions and the register file. The test enable of each gate follows
+``scan_enable``.
 
 A gate is clocked ahead of its registers by the insertion delay of a gated
 branch, about 200 ps at the slow corner in this block. Its enable must
@@ -413,12 +414,12 @@ Macro       Count       Size (um)        um2
 256 x 32    1           8.36 x 42.0      351
 =========== =========== ================ ======
 
-The core area is (standard-cell area + 7,373 um2) / 0.52, with a 1.5:1 outline
+The core area is (standard-cell area + macro area) / 0.52, with a 1.5:1 outline
 whose long side runs west to east. The first estimate of 7,000 um2 of standard
 cells gave a core of about 204 x 136 um. The outline is fixed from the
-synthesis at RTL freeze (commit ``306fb71``), which gave 111,938 cells. With
-the scan flops that the floorplan counts in place of the plain ones, they take
-14,314.8 um2:
+synthesis at RTL freeze (commit ``306fb71``), which gave 111,938 cells. The
+standard-cell area below counts scan flops in place of the plain ones, as the
+floorplan does:
 
 =============================== ==================
 Figure                          Value at freeze
@@ -435,7 +436,7 @@ The core height is rounded up to an even number of rows of 0.27 um (618), and
 the width follows from the 1.5:1 ratio. The core then holds 41,763 um2, and the
 starting utilization is 51.9%. The die adds a margin of eight rows (2.16 um)
 at the north and south edges and 3.24 um at the west and east edges, which
-keeps the die at 1.5:1 too.
+keeps the die at the same ratio.
 
 Context count
 ~~~~~~~~~~~~~
@@ -456,13 +457,13 @@ far above 50,000, and ``NUM_CONTEXTS`` is therefore 12.
 
 The contexts then grew to three record pairs and counts fetched ahead (see
 Microarchitecture), about 3,450 cells each. At 12 contexts the block
-synthesized to 99,327 cells and placed at 100,920, just over the ceiling of
-100,000 that the limits give. The third selection lane (DR-20) adds a third
-compare to each filter entry, and each entry now has a clock gate in place of
-its hold multiplexers. The block then synthesizes to 107,802 cells and
+synthesized to 99,327 cells and placed at 100,920, just over the
+specification's ceiling of 100,000. The third selection lane (DR-20) adds a
+third compare to each filter entry, and each entry now has a clock gate in
+place of its hold multiplexers. The block then synthesizes to 107,802 cells and
 13,872 um2 of standard cells. The filter's verdict stage and the three extra
-queue entries (DR-22) bring the freeze synthesis to 111,938 cells, which
-placed at 112,002. The counts are kept in the runs table.
+queue entries (DR-22) bring it to the freeze synthesis (see Area and outline),
+which placed at 112,002. The counts are kept in the runs table.
 
 The planned size is therefore corrected to about 110,000 placed standard
 cells at 12 contexts (about 121,000 with the clock trees and hold buffers).
@@ -488,20 +489,20 @@ outputs leave straight from the port registers.
 Floorplan
 ~~~~~~~~~
 
-Data flows west to east. The core is split into a west region about 58 um
-wide, a bank region about 88 um wide and an east region about 58 um wide. The
-index stands against the west edge from the south edge up to about y = 84 um,
-with its pins facing east, and the window table stands beside it. The 66 fetch
-pins and the ingress sit on the west edge above the index, and the AHB register
-file and its crossings in the north-west corner under the AHB pins. The eight
-history banks form two rows of four in the bank region, one on the north edge
-and one on the south edge. Each row is two mirrored pairs whose pin edges face a
-shared channel about 8 um wide, which holds the bank registers and the hold
-buffers on the macro inputs. The contexts, read multiplexers and line selection
-fill the band between the two rows, with the record registers and line
-selection at its east side. The filter, issue queue, credit counters and the L2
-ports sit in the east region. The demand-count broadcast is registered once
-near the contexts, because it fans out to all of them.
+Data flows west to east. The core is split into a west region about 58 um wide,
+a bank region about 88 um wide and an east region about 58 um wide. The index
+stands against the west edge from the south edge up to about y = 84 um, with
+its pins facing east, and the window table stands beside it. The 66 fetch pins
+and the ingress are placed on the west edge above the index. The AHB register
+file and its crossings sit in the north-west corner under the AHB pins. The
+eight history banks form two rows of four in the bank region, one on the north
+edge and one on the south edge. Each row is two mirrored pairs whose pin edges
+face a shared channel about 8 um wide, which holds the bank registers and the
+hold buffers on the macro inputs. The contexts, read multiplexers and line
+selection fill the band between the two rows, with the record registers and
+line selection at its east side. The filter, issue queue, credit counters and
+the L2 ports sit in the east region. The demand-count broadcast is registered
+once near the contexts, because it fans out to all of them.
 
 Power grid and IR budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -515,15 +516,15 @@ landing pad, which is a conservative assumption for a 50 um pitch. These feed
 points are the power sources for sign-off. Signals and clocks use M1 to M7, and
 M8 and M9 carry no signal. The grid is sized once for margin and kept.
 
-The limit is 3% per rail at 1.25 times peak power. Because static drop scales
-with current, each rail may drop 3% / 1.25 = 2.4% at the workload's power,
-which is 16.8 mV at the typical corner's 0.70 V. The workload is the sustained
-run of the testbench, with recording and replay together and all contexts busy.
-Each macro is counted at its stated power for an access every cycle. That is
-1.4 mW for each 256 x 64, 2.6 mW for the 256 x 128 and 0.9 mW for the
-256 x 32, or 14.7 mW in all. The SRAM Liberty of the kit charges about 3.1 mW a
-macro on top. Sign-off therefore reads a run-time copy of each SRAM view with
-internal and leakage power set to zero and timing untouched.
+The specification's limit is 3% per rail at 1.25 times peak power. Because
+static drop scales with current, each rail may drop 3% / 1.25 = 2.4% at the
+workload's power, which is 16.8 mV at the typical corner's 0.70 V. The workload
+is the sustained run of the testbench, with recording and replay together and
+all contexts busy. Each macro is counted at its stated power for an access in
+each cycle, which is 1.4 mW for each 256 x 64, 2.6 mW for the 256 x 128 and
+0.9 mW for the 256 x 32, or 14.7 mW in all. The PDK's SRAM Liberty adds about
+3.1 mW a macro on top of that. Sign-off therefore reads a run-time copy of each
+SRAM view with internal and leakage power set to zero and timing untouched.
 
 Clocks and modes
 ----------------
@@ -571,11 +572,11 @@ and the route move the gate means apart again. On the routed current RTL the
 means of the context gates spread over 36 ps and those of the filter gates
 over 60 ps.
 
-The tree's buffers are SLVT. At SS they are about 15% faster than LVT, and
-the whole tree came out 64 ps shorter after the tree stage (412 against
-476 ps). The shorter tree matters because the 5% OCV acts on the part of
-each path's clock that the launch and the capture do not share, which is
-nearly all of it, since the branches part close to the root.
+The tree's buffers are SLVT. At SS they are about 15% faster than LVT, and the
+whole tree came out 64 ps shorter after the tree stage (412 against 476 ps).
+The shorter tree matters because the on-chip variation acts on the part of each
+path's clock that the launch and the capture do not share, which is nearly all
+of it, since the branches part close to the root.
 
 The clock pin of each SRAM is taken off before the build and hung afterwards on
 a BUFx8 beside it. The buffer is fed from the net of the free tree nearest to
