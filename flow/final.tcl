@@ -5,7 +5,7 @@ source flow/corners.tcl
 source flow/extraction.tcl
 
 read_corner_libraries
-read_db $build/5_eco_route.odb
+read_db $build/5_eco_round.odb
 read_constraints $sdc_file
 
 set block [ord::get_db_block]

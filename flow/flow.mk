@@ -69,12 +69,11 @@ $(eval $(call flow_stage,5_grt.odb,global_route,$(FLOW_BUILD)/4_cts.odb flow/cor
 $(eval $(call flow_stage,5_route.odb,detail_route,$(FLOW_BUILD)/5_grt.odb flow/corners.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,5_eco.odb,eco,$(FLOW_BUILD)/5_route.odb flow/eco_apply.tcl flow/extraction.tcl flow/corners.tcl $(FLOW_SDC)))
 $(eval $(call flow_stage,5_eco_setup.odb,eco_setup,$(FLOW_BUILD)/5_eco.odb $(FLOW_SDC)))
-$(eval $(call flow_stage,6_final.odb,final,$(FLOW_BUILD)/5_eco_route.odb flow/extraction.tcl flow/corners.tcl $(FLOW_SDC)))
+$(eval $(call flow_stage,6_final.odb,final,$(FLOW_BUILD)/5_eco_round.odb flow/extraction.tcl flow/corners.tcl $(FLOW_SDC)))
 
 # The detailed route and the ECO's route take most of the flow's time and
 # run alone, on more threads. Their results repeat at this count.
 ROUTE_THREADS ?= 12
-$(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_setup.odb $(FLOW_BUILD)/5_eco_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 
 # Routing ECO
 # Setup and slew repairs at the slow corner on the swapped database
@@ -82,17 +81,70 @@ $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_setup.odb 
 # every change routed again. A session that meets pins without an access
 # point lists them and stops, and the next one reroutes their nets too.
 # Three sessions at most.
-$(FLOW_BUILD)/5_eco_route.odb: $(call flow_stamp,flow/eco_route.tcl flow/common.tcl flow/corners.tcl $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_setup.odb $(FLOW_SDC))
-	@mkdir -p $(FLOW_LOGS)
-	rm -f $(FLOW_BUILD)/5_eco_route_pins.txt
+# $(1): the folder that the sessions run in, $(2): the logs' prefix
+define eco_route_sessions
+	rm -f $(1)/$(FLOW_BUILD)/5_eco_route_pins.txt
 	@for session in 1 2 3; do \
-	  log=$(FLOW_LOGS)/eco_route_$$session.log; \
-	  echo "$(FLOW_OPENROAD) flow/eco_route.tcl > $$log"; \
-	  /usr/bin/time -f "eco_route $$session: %e s" -a -o $(FLOW_LOGS)/times.txt \
-	    $(FLOW_OPENROAD) flow/eco_route.tcl > $$log 2>&1 && exit 0; \
+	  log=$(FLOW_LOGS)/$(2)_$$session.log; \
+	  echo "(cd $(1) && $(FLOW_OPENROAD) flow/eco_route.tcl) > $$log"; \
+	  /usr/bin/time -f "$(2) $$session: %e s" -a -o $(FLOW_LOGS)/times.txt \
+	    bash -c "cd $(1) && $(FLOW_OPENROAD) flow/eco_route.tcl" > $$log 2>&1 && exit 0; \
 	  grep -q "pins without an access point" $$log || { tail -40 $$log; exit 1; }; \
 	done; \
 	echo "routing ECO: pins without an access point after three sessions"; exit 1
+endef
+
+$(FLOW_BUILD)/5_eco_route.odb: $(call flow_stamp,flow/eco_route.tcl flow/common.tcl flow/corners.tcl $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_setup.odb $(FLOW_SDC))
+	@mkdir -p $(FLOW_LOGS)
+	$(call eco_route_sessions,.,eco_route)
+
+# Later ECO rounds
+# Each round takes the routed database of the round before in place of the
+# swapped database, in a folder of its own with links to the scripts and
+# constraints. There the database is extracted, the setup repair runs again
+# with estimates for the nets that it adds or changes
+# (flow/eco_setup_round.tcl), and the routing ECO's script routes the
+# changes. The final stage reads the last round's routed database.
+# $(1): the round, $(2): the routed database that it starts from
+eco_folder = $(FLOW_BUILD)/eco_round_$(1)
+
+define eco_round
+$(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco.odb: $$(call flow_stamp,$(2))
+	rm -rf $(call eco_folder,$(1))
+	mkdir -p $(call eco_folder,$(1))/$(FLOW_BUILD) $(FLOW_LOGS)
+	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(call eco_folder,$(1))/
+	cp $(2) $$@
+
+$(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco.spef: $$(call flow_stamp,flow/eco_extract.tcl flow/common.tcl flow/corners.tcl \
+    flow/extraction.tcl $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco.odb $(FLOW_SDC))
+	/usr/bin/time -f "eco_extract $(1): %e s" -a -o $(FLOW_LOGS)/times.txt \
+	  bash -c "cd $(call eco_folder,$(1)) && $$(FLOW_OPENROAD) flow/eco_extract.tcl" > $(FLOW_LOGS)/eco_extract_$(1).log 2>&1 \
+	  || { tail -40 $(FLOW_LOGS)/eco_extract_$(1).log; exit 1; }
+
+$(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco_setup.odb: $$(call flow_stamp,flow/eco_setup_round.tcl flow/common.tcl \
+    $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco.odb $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco.spef $(FLOW_SDC))
+	/usr/bin/time -f "eco_setup_round $(1): %e s" -a -o $(FLOW_LOGS)/times.txt \
+	  bash -c "cd $(call eco_folder,$(1)) && $$(FLOW_OPENROAD) flow/eco_setup_round.tcl" > $(FLOW_LOGS)/eco_setup_round_$(1).log 2>&1 \
+	  || { tail -40 $(FLOW_LOGS)/eco_setup_round_$(1).log; exit 1; }
+
+$(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco_route.odb: $$(call flow_stamp,flow/eco_route.tcl flow/common.tcl flow/corners.tcl \
+    $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco.odb $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco_setup.odb \
+    $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco.spef $(FLOW_SDC))
+	$$(call eco_route_sessions,$(call eco_folder,$(1)),eco_route_round_$(1))
+
+$(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco.spef $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco_setup.odb \
+  $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+endef
+
+$(eval $(call eco_round,2,$(FLOW_BUILD)/5_eco_route.odb))
+$(eval $(call eco_round,3,$(call eco_folder,2)/$(FLOW_BUILD)/5_eco_route.odb))
+
+ECO_LAST = $(call eco_folder,3)/$(FLOW_BUILD)/5_eco_route.odb
+$(FLOW_BUILD)/5_eco_round.odb: $(call flow_stamp,$(ECO_LAST))
+	cp $(ECO_LAST) $@
+
+$(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_setup.odb \
+  $(FLOW_BUILD)/5_eco_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 
 # GDS
 # The platform's KLayout technology carries the layer map, and its LEF
@@ -129,7 +181,7 @@ $(FLOW_BUILD)/6_final.png: $(call flow_stamp,flow/snapshot.py $(FLOW_BUILD)/6_fi
 $(FLOW_BUILD)/6_final_wires.png: $(call flow_stamp,flow/snapshot.py $(FLOW_BUILD)/6_final.odb)
 	klayout -zz -r flow/snapshot.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd png_file=$@ -rd wires=1
 
-.PHONY: synth floorplan scan pdn bump-sources place cts global-route route eco eco-route final gds final-picture final-wires-picture
+.PHONY: synth floorplan scan pdn bump-sources place cts global-route route eco eco-route eco-round final gds final-picture final-wires-picture
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 scan: $(FLOW_BUILD)/2_scan.odb
@@ -141,6 +193,7 @@ global-route: $(FLOW_BUILD)/5_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
 eco-route: $(FLOW_BUILD)/5_eco_route.odb
+eco-round: $(FLOW_BUILD)/5_eco_round.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 final-picture: $(FLOW_BUILD)/6_final.png
@@ -192,3 +245,9 @@ CLASS_PARASITICS ?= placement
 setup-classes:
 	CLASS_DB=$(CLASS_DB) CLASS_PARASITICS=$(CLASS_PARASITICS) CLASS_OUT=$(FLOW_BUILD)/reports/setup_classes.rpt \
 	  $(FLOW_OPENROAD) scripts/setup_classes.tcl
+
+# Extracted against estimated wire capacitance on the final database
+.PHONY: wire-ratio
+wire-ratio: $(FLOW_BUILD)/6_final.odb
+	$(FLOW_OPENROAD) flow/wire_capacitance_ratio.tcl > $(FLOW_LOGS)/wire_ratio.log 2>&1 || { tail -20 $(FLOW_LOGS)/wire_ratio.log; exit 1; }
+	cat $(FLOW_BUILD)/reports/wire_capacitance_ratio.rpt
