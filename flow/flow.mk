@@ -26,9 +26,12 @@ flow-force:
 
 # Synthesis
 # The platform sets DONT_USE_CELLS itself, so the list is given on the
-# command line. DFFHQx4 has no scan twin.
+# command line. DFFHQx4 has no scan twin. ORFS makes its netlist and SDC
+# in one rule without a grouped target, so under the test's parallel make
+# two synthesis runs wrote the same files side by side. Its make runs
+# serially for that reason.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # Synthesis reads only the top, sources and include folders of
