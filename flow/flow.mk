@@ -140,11 +140,15 @@ $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco.spef $(call eco_folder,$(1))/$(FLOW_
 endef
 
 $(eval $(call eco_round,2,$(FLOW_BUILD)/5_eco_route.odb))
-$(eval $(call eco_round,3,$(call eco_folder,2)/$(FLOW_BUILD)/5_eco_route.odb))
 
-ECO_LAST = $(call eco_folder,3)/$(FLOW_BUILD)/5_eco_route.odb
-$(FLOW_BUILD)/5_eco_round.odb: $(call flow_stamp,$(ECO_LAST))
+# Nets that the last round left without a wire are routed on their own
+# (flow/eco_open_nets.tcl), and the final stage reads the result.
+ECO_LAST = $(call eco_folder,2)/$(FLOW_BUILD)/5_eco_route.odb
+$(FLOW_BUILD)/5_eco_last.odb: $(call flow_stamp,$(ECO_LAST))
 	cp $(ECO_LAST) $@
+
+$(eval $(call flow_stage,5_eco_round.odb,eco_open_nets,$(FLOW_BUILD)/5_eco_last.odb))
+$(FLOW_BUILD)/5_eco_round.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 
 $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_setup.odb \
   $(FLOW_BUILD)/5_eco_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
