@@ -1,4 +1,4 @@
-# Final frontage_ipf against its SLVT share and outline (openroad -exit scripts/check_final.tcl)
+# Final frontage_ipf against its SLVT share, outline and signal wires (openroad -exit scripts/check_final.tcl)
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) != ""} {
@@ -36,7 +36,7 @@ proc check {name body} {
 }
 
 if {[catch {read_db $final_db} message]} {
-  foreach name {slvt utilization outline} {
+  foreach name {slvt utilization outline wires} {
     result $name 0 "could not read $final_db: $message"
   }
   exit 1
@@ -153,6 +153,29 @@ check outline {
   result outline $passed [format "die %.3f um wide and %.3f um high (%.4f:1), core %.3f by %.3f um (%.4f:1)" \
     [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $die_aspect \
     [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $core_aspect]
+}
+
+# Signal wires
+# The router routes only nets with a route guide and counts no violation on
+# a net that has none, so every net with two or more pins must have a wire.
+check wires {
+  set open {}
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] == "NULL"} {
+      lappend open [$net getName]
+    } else {
+      incr routed
+    }
+  }
+  if {$routed == 0} {
+    error "no routed signal net in $final_db"
+  }
+  result wires [expr {[llength $open] == 0}] \
+    "[llength $open] signal nets of two or more pins without a wire[expr {[llength $open] > 0 ? " ([lrange $open 0 4])" : ""}], $routed with one"
 }
 
 if {$failures > 0} {
