@@ -13,7 +13,7 @@ Straps
 Straps come in VSS and VDD pairs, and the pitch runs from one pair to the
 next. Offsets count from the core edge, except on M8 and M9, where they count
 from the die edge. The counts are the supply shapes of each net in the final
-database of the routed current RTL (``make signoff`` at ``d6dce19``), as
+database of the routed current RTL (``make signoff`` at ``f5d86c5``), as
 ``make handoff`` lists them in ``build/handoff/work/views.log``. The earlier
 routed databases had the same counts.
 
@@ -80,14 +80,14 @@ At 1.25 times we hold each SRAM at exactly its stated power. ``make ir-maps``
 scales the sign-off run's drop, solves the drop of the SRAMs' share beyond
 their stated power (4.04 mW in all) on the same grid and sources
 (``scripts/ir_sram.tcl``), and takes it off node by node. The figures come
-from the sign-off run within ``make signoff`` at ``d6dce19``
-(``runs/route-rebuild.rst``) and from ``make ir-maps`` on its voltage files.
+from the sign-off run within ``make signoff`` at ``f5d86c5``
+(``runs/eco-rounds.rst``) and from ``make ir-maps`` on its voltage files.
 
 ==== ================== ============== ============ =============================
-Rail Workload (67.8 mW) 1.25 times     Margin to 3% Worst node at 1.25 times (um)
+Rail Workload (68.0 mW) 1.25 times     Margin to 3% Worst node at 1.25 times (um)
 ==== ================== ============== ============ =============================
-VDD  5.49 mV, 0.78%     6.77 mV, 0.97% 2.03 points  (194.0, 96.9)
-VSS  6.55 mV, 0.94%     8.16 mV, 1.17% 1.83 points  (250.5, 87.5)
+VDD  5.51 mV, 0.79%     6.79 mV, 0.97% 2.03 points  (194.0, 96.9)
+VSS  6.55 mV, 0.94%     8.17 mV, 1.17% 1.83 points  (250.5, 87.5)
 ==== ================== ============== ============ =============================
 
 The worst VDD node is the supply pin of the clock buffer

@@ -6,11 +6,11 @@ beside the instruction fetch unit of each core. It is handed over as one flat
 hard block in ASAP7, built for a 909 ps ``core_clk`` at the slow corner, and
 is placed 64 times on the server die. The port behaviour and the register map
 are in the Frontage-IPF interface specification. The figures below are those
-of the routed current RTL from ``make signoff`` at commit ``d6dce19``
-(``runs/route-rebuild.rst``), whose views were written and read back as
+of the routed current RTL from ``make signoff`` at commit ``f5d86c5``
+(``runs/eco-rounds.rst``), whose views were written and read back as
 described under Views. That database is not signed off. It misses setup by
-96.9 ps at SS and the slew limit on 60 pins at SS, and meets hold at every
-corner.
+36.5 ps at SS, meets the slew and capacitance limits and meets hold at
+every corner.
 
 Views
 -----
@@ -143,15 +143,15 @@ SRAM clock pins are not among the registers.
 ======== ====== ========= ============ ======== ========================
 Clock    Corner Registers Insertion    Skew     Earliest to latest
 ======== ====== ========= ============ ======== ========================
-core_clk SS     13,203    381.1 ps     83.8 ps  342.7 to 426.5 ps
-core_clk FF     13,203    246.6 ps     56.0 ps  218.5 to 274.5 ps
-ahb_hclk SS     516       159.5 ps     12.1 ps  155.2 to 167.3 ps
-ahb_hclk FF     516       103.3 ps     5.9 ps   101.2 to 107.1 ps
+core_clk SS     13,203    381.2 ps     84.7 ps  342.3 to 427.0 ps
+core_clk FF     13,203    246.6 ps     56.0 ps  218.2 to 274.2 ps
+ahb_hclk SS     516       159.7 ps     12.5 ps  155.3 to 167.8 ps
+ahb_hclk FF     516       103.4 ps     6.3 ps   101.2 to 107.5 ps
 ======== ====== ========= ============ ======== ========================
 
 These come from the delivered netlist and SPEF with the functional SDC in
 OpenSTA (``make handoff-check``, files ``block_func_slow_clocks.tsv`` and
-``block_func_fast_clocks.tsv``) at ``d6dce19``. Sign-off's clocks check
+``block_func_fast_clocks.tsv``) at ``f5d86c5``. Sign-off's clocks check
 passes on the same database.
 
 =============== ====== ======================================================
@@ -261,24 +261,24 @@ Ports             Figure   SS (ps) FF (ps) Writer's model, SS (ps)
 fetch inputs (65) setup    0.0     0.0     +25.3 to +28.5
 fetch inputs (65) hold     0.0     0.0     -24.4 to -20.9
 ``fetch_ready``   latest   0.0     0.0     -26.5 to -26.0
-``fetch_ready``   earliest 0.0     0.0     +69.8 to +86.6
-credits (2)       setup    0.0     0.0     +31.4 to +32.5
-credits (2)       hold     0.0     0.0     -24.3 to -22.7
+``fetch_ready``   earliest 0.0     0.0     +70.0 to +86.9
+credits (2)       setup    0.0     0.0     +29.9 to +31.8
+credits (2)       hold     0.0     0.0     -24.1 to -21.8
 requests (114)    latest   0.0     0.0     -27.6 to -21.8
 requests (114)    earliest 0.0     0.0     +40.8 to +47.6
-AHB inputs (46)   setup    0.0     0.0     +8.4 to +28.0
-AHB inputs (46)   hold     0.0     0.0     -18.6 to -11.2
-AHB outputs (34)  latest   0.0     0.0     -39.5 to -13.7
-AHB outputs (34)  earliest 0.0     0.0     +24.7 to +455.4
-``core_rst_n``    setup    -27.0   -27.0   +366.5
-``scan_in`` (16)  setup    0.0     0.0     +12.5 to +29.1
-``scan_in`` (16)  hold     0.0     0.0     -24.7 to -12.1
-``scan_out`` (16) latest   0.0     0.0     -27.2 to -22.2
-``scan_out`` (16) earliest 0.0     0.0     +36.9 to +46.4
+AHB inputs (46)   setup    0.0     0.0     +8.2 to +28.0
+AHB inputs (46)   hold     0.0     0.0     -18.8 to -11.1
+AHB outputs (34)  latest   0.0     0.0     -39.6 to -13.7
+AHB outputs (34)  earliest 0.0     0.0     +24.6 to +455.6
+``core_rst_n``    setup    -27.0   -27.0   +366.9
+``scan_in`` (16)  setup    0.0     0.0     +12.5 to +29.2
+``scan_in`` (16)  hold     0.0     0.0     -24.7 to -12.0
+``scan_out`` (16) latest   0.0     0.0     -27.3 to -22.2
+``scan_out`` (16) earliest 0.0     0.0     +37.0 to +46.5
 ================= ======== ======= ======= =======================
 
 A 0.0 is within 0.01 ps. The run was ``make handoff`` and ``make
-handoff-check`` within ``make signoff`` at ``d6dce19``, which gave the same
+handoff-check`` within ``make signoff`` at ``f5d86c5``, which gave the same
 agreement as on the earlier routed databases. The agreement shows that
 the views carry the block's timing at the budgets' boundary and that the top
 charges the drivers as the views assume. It does not test other drivers or

@@ -47,6 +47,7 @@ Run                                Contexts  Stage        WNS (ps)  TNS (ns)   H
 ``route-slvt-swaps``               12        detailed     -80.2     -9.05      3.3   \-       0      118,712    16,413
 ``route-rebuild``                  12        detailed     -96.9     -8.48      3.4   \-       0      118,756    16,414
 ``eco-setup-route``                12        detailed     -97.9     -5.22      6.8   \-       0      118,872    16,439
+``eco-rounds``                     12        detailed     -36.5     -0.87      8.3   \-       0      119,014    16,465
 ================================== ========= ============ ========= ========== ===== ======== ====== ========== ============
 
 The records:
@@ -124,3 +125,8 @@ The records:
 - ``eco-setup-route.rst``: setup and slew repair at the slow corner alone
   on the swap ECO's database, the routing ECO that routes it, its pins
   without an access point, and ``make signoff`` on its result.
+- ``eco-rounds.rst``: the cause of the repair's crash on a routed
+  database, placement estimates scaled to the extraction for the nets a
+  repair adds, a second ECO round routed, a net that it left open and the
+  stage that routes such nets, a third round that stopped, and ``make
+  signoff`` on the result.

@@ -8,7 +8,7 @@ recorded stream, replays that stream to the L2 as prefetches, paced by the
 demand that the core has consumed. It is one flat block, `frontage_ipf`, in
 ASAP7 at 1.1 GHz, built once and stamped 64 times on the server die.
 
-![Routed current RTL by unit after the routing ECO: the ten SRAMs, each unit's cells in its own colour, and the M8 and M9 supply straps](runs/eco-setup-route.png)
+![Routed current RTL by unit after the second ECO round: the ten SRAMs, each unit's cells in its own colour, and the M8 and M9 supply straps](runs/eco-rounds.png)
 
 The specification is `doc/plan.rst` (function, microarchitecture, sizes,
 floorplan, grid and clocking) with `doc/interface.rst` (ports, registers and
@@ -54,20 +54,24 @@ Changes since the freeze, each with its report:
 
 The current RTL (that of `dfb5959`) is routed without violations and taken
 through the ECOs, the final stage and the sign-off command with every group
-by `make signoff` (`runs/eco-setup-route.rst`).
+by `make signoff` (`runs/eco-rounds.rst`).
 
 ## Targets and results
 
-The design is **not signed off**. Rows that name `56c4abf` come from `make
+The design is **not signed off**. Rows that name `f5d86c5` come from `make
 signoff SIGNOFF_FLAGS=--record` at that commit: the current RTL (that of
 `dfb5959`), with the stages up to the swap ECO from a build that started
-empty at `d6dce19` (same scripts) and the setup ECO, routing ECO and final
-stage of `56c4abf` (`runs/eco-setup-route.rst`). The sign-off command ran
-with every group in both modes at the SS, TT and FF corners and ended
-SIGNOFF OPEN: 27 checks pass, including routing, DRC, LVS, parasitics,
-clocks, the gate simulation of the routed netlist, power and IR, and setup
-slack and the slew limit stay open in `signoff/pending`. Every own check of
-`make signoff` passed. Rows that name `d6dce19` come from the run before.
+empty at `d6dce19` (same scripts), the first ECO round of `56c4abf`, and the
+second round, the routing of open nets and the final stage of `f5d86c5`
+(`runs/eco-rounds.rst`). The sign-off command ran with every group in both
+modes at the SS, TT and FF corners. It ended SIGNOFF FAIL only because the
+pending row for the slew limit no longer had a miss under it; with that row
+taken out, `signoff run --only electrical,slack` on the same database ended
+as the README's last row gives. 27 checks pass, including routing, DRC, LVS,
+parasitics, electrical, clocks, the gate simulation of the routed netlist,
+power and IR, and setup slack stays open in `signoff/pending`. Every own
+check of `make signoff` passed. Rows that name `56c4abf` or `d6dce19` come
+from the runs before.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -76,18 +80,18 @@ slack and the slew limit stay open in `signoff/pending`. Every own check of
 | Trigger-to-prefetch latency | at most 8 cycles | 8 | testbench `latency`, `5f894c0` |
 | Core clock at SS with 5% OCV, placed, current RTL | 909 ps, within 45 ps at placement | WNS -14.4 ps, one failing endpoint, ideal clocks | `runs/route-dr24.rst`, `dfb5959` |
 | Core clock at SS, current RTL after the tree and global route | no negative slack | flow of `dfb5959`: -53.4 ps after the tree, -131.7 ps (TNS -80.3 ns) after global route; flow at HEAD (SLVT tree, swaps after the tree): -45.2 ps and TNS -0.28 ns after the tree, not routed (open) | `runs/route-dr24.rst`, `dfb5959`; `runs/clock-tree-slvt-buffers.rst`, `cd9fc7c` |
-| Core clock at SS, current RTL routed | no negative slack | -130.8 ps (TNS -27.8 ns) after the route, -96.9 ps (TNS -8.48 ns, 496 endpoints) after the threshold swaps (`d6dce19`), -97.9 ps (TNS -5.22 ns, 285 endpoints) after the setup repair at SS and the routing ECO; worst from context 2's `lines[7]` to `lane_line[126]` through a clone of that repair (open) | `runs/route-rebuild.rst`, `runs/eco-setup-route.rst`, `make signoff` at `56c4abf` |
-| Hold, current RTL routed, every corner | no negative slack | +6.8 ps worst over SS, TT and FF, both modes | `runs/eco-setup-route.rst`, `56c4abf` |
-| Slew, current RTL routed | at most 320 ps | 8 pins over at SS, TT and FF, worst 374.3 ps, on inputs of cells that the routing ECO added (open; 60, 37 and 66 pins before it) | `runs/eco-setup-route.rst`, `56c4abf` |
-| Clock port skew | at most 45.5 ps (core_clk) | 18.3 ps at SS; insertion 381.1 ps, skew 83.8 ps | `runs/route-rebuild.rst`, `d6dce19` |
-| Detailed routing | no violations | current RTL: 0 router violations, no antenna violation, DRC and LVS pass (1 h 59 min on twelve threads, peak 43.3 GB) | `runs/route-rebuild.rst`, `d6dce19` |
+| Core clock at SS, current RTL routed | no negative slack | -130.8 ps (TNS -27.8 ns) after the route, -96.9 ps (TNS -8.48 ns, 496 endpoints) after the threshold swaps (`d6dce19`), -97.9 ps (TNS -5.22 ns, 285 endpoints) after the first ECO round (`56c4abf`), -36.5 ps (TNS -0.87 ns, 109 endpoints) after the second; worst from context 10's `busy` to `lane_line[100]` with 86 ps of clock skew against it (open) | `runs/route-rebuild.rst`, `runs/eco-setup-route.rst`, `runs/eco-rounds.rst`, `make signoff` at `f5d86c5` |
+| Hold, current RTL routed, every corner | no negative slack | +8.3 ps worst over SS, TT and FF, both modes | `runs/eco-rounds.rst`, `f5d86c5` |
+| Slew, current RTL routed | at most 320 ps | no pin over at SS, TT and FF, worst 304.0 ps at SS (8 pins over after the first ECO round, 60, 37 and 66 before it) | `runs/eco-rounds.rst`, `f5d86c5` |
+| Clock port skew | at most 45.5 ps (core_clk) | 17.8 ps at SS; insertion 381.2 ps, skew 84.7 ps | `runs/eco-rounds.rst`, `f5d86c5` |
+| Detailed routing | no violations | current RTL: 0 router violations, no antenna violation (1 h 59 min on twelve threads, peak 43.3 GB, `d6dce19`); each ECO round's routing 0 violations in about 68 minutes; DRC and LVS pass after the second round | `runs/route-rebuild.rst`, `runs/eco-rounds.rst`, `f5d86c5` |
 | Placed cells | about 110,000 at 12 contexts (first estimate 50,000, corrected); sign-off size check | 110,831 placed and 118,034 routed with the trees and hold buffers (`dfb5959`); 121,222 routed (freeze); size check passes at 111,928 synthesized cells (freeze) | `runs/route-dr24.rst`, `runs/route-eco-dr24.rst`, `runs/signoff-routed.rst` |
 | Outline | 1.5:1 at 52% | core 250.29 x 166.86 um, die 256.77 x 171.18 um, 51.9% at the start | `make check-final`, `runs/signoff-routed.rst` |
-| SLVT share | at most 25% | 17.0% of 118,872 standard cells after the routing ECO | `make check-final`, `56c4abf` |
-| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | 0.79% VDD and 0.94% VSS at the workload's power; 0.97% VDD and 1.17% VSS at 1.25 times with each SRAM at its stated power | `runs/eco-setup-route.rst`, `make ir-maps`, `56c4abf` |
-| Hand-off views | the abstract's port timing equals the block's | 0.0 ps at SS and FF on 1,178 figures each, to the comparison's 0.1 ps; `core_rst_n` 27 ps pessimistic | `runs/eco-setup-route.rst`, `runs/route-rebuild.rst`, `make handoff-check` |
-| Scan shift through every chain | every chain shifts | 16 chains of 13,707 flops on the routed netlist | `make scan-shift`, `56c4abf` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack and electrical open (record written by the run) | `runs/eco-setup-route.rst`, `make signoff` at `56c4abf` |
+| SLVT share | at most 25% | 17.2% of 119,014 standard cells after the second ECO round | `make check-final`, `f5d86c5` |
+| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | 0.79% VDD and 0.94% VSS at the workload's power; 0.97% VDD and 1.17% VSS at 1.25 times with each SRAM at its stated power | `runs/eco-rounds.rst`, `make ir-maps`, `f5d86c5` |
+| Hand-off views | the abstract's port timing equals the block's | 0.0 ps at SS and FF on 1,178 figures each, to the comparison's 0.1 ps; `core_rst_n` 27 ps pessimistic | `runs/eco-rounds.rst`, `make handoff-check`, `f5d86c5` |
+| Scan shift through every chain | every chain shifts | 16 chains of 13,707 flops on the routed netlist | `make scan-shift`, `f5d86c5` |
+| Sign-off | SIGNOFF PASS | not reached: the full run ended SIGNOFF FAIL with 27 checks passing, electrical failing only on its stale pending row and slack open (record written by the run); `--only electrical,slack` with the row removed: electrical passes, slack open | `runs/eco-rounds.rst`, `make signoff` at `f5d86c5` |
 
 ## Status
 
@@ -99,31 +103,28 @@ passing with the RTL's assertions on, mutants and coverage in the test
 command; the constraints of both modes; the flow from synthesis to GDS and
 the hand-off views (`make handoff`) and their read-back, with scan stitching by location, both
 clock trees with measured balancing, hold repair at three corners, detailed routing without
-violations and fill; `make signoff` on the routed current RTL in both
-modes (`56c4abf`); our own checks, each seen to fail on its bad inputs, and each
+violations and fill; the slew and capacitance limits at every corner after
+the second ECO round; `make signoff` on the routed current RTL in both
+modes (`f5d86c5`); our own checks, each seen to fail on its bad inputs, and each
 run on the routed design.
 
 Open (what the sign-off command judges as a miss is listed in
 `signoff/pending`):
 
-- Setup timing. The routed current RTL misses by 97.9 ps at SS (TNS
-  -5.22 ns, 285 endpoints) after the setup repair at SS alone and the
-  routing ECO (`runs/eco-setup-route.rst`); after the threshold swaps alone
-  it missed by 96.9 ps (TNS -8.48 ns, 496 endpoints,
-  `runs/route-rebuild.rst`). The repair saw +8.8 ps on the swap ECO's
-  extraction, but its clones and buffers had no parasitics there, and the
-  worst routed path now runs through a clone whose input wire alone costs
-  89 ps. A second round without clones and buffers stopped with signal 11
-  in `repair_timing` at its first move. Before this repair most misses
-  started at a context's `busy` register and ended in the context's line
-  registers or the lane registers; after the tree, with estimated wires,
-  only 25 endpoints failed and none started at `busy`, so the cone from
-  `busy` through the three lane selections and their 46-bit multiplexers
-  is short of time only with its routed wires (`runs/route-rebuild.rst`).
-- Slew. 8 pins at each of SS, TT and FF are over the 320 ps limit, worst
-  374.3 ps, on the inputs of clones and buffers that the routing ECO added
-  (60, 37 and 66 pins before it). The routing ECO now routes its changes in
-  one session of about 70 minutes here (`runs/eco-setup-route.rst`).
+- Setup timing. The routed current RTL misses by 36.5 ps at SS (TNS
+  -0.87 ns, 109 endpoints) after a second ECO round on the routed database,
+  in which the nets that the setup repair adds get a placement estimate
+  scaled to the extraction (`runs/eco-rounds.rst`); after the first round it
+  missed by 97.9 ps (TNS -5.22 ns, 285 endpoints), because the clones and
+  buffers of that repair had no parasitics (`runs/eco-setup-route.rst`).
+  The worst path runs from context 10's `busy` register, clocked 86 ps
+  after `lane_line[100]`, through two long nets of 68 and 50 ps of wire.
+  Most of the remaining endpoints are the lane registers and the
+  contexts' line registers. A third round stopped in the setup repair with
+  `GRT-0703` inside the incremental global route. With the route guides
+  removed and no incremental route in the session it ran to its end
+  (-0.47 ns in the session), but that needs a change of the round's script
+  and so the second round again, and it was not routed.
 - The prefetch rate has little margin (DR-24, fixed in the scheduler at
   `dfb5959`). Seeds 1 to 10 and the gate simulation's random starts give
   2,000 prefetches per 1,000 cycles with no idle port cycle, but ten of
@@ -158,23 +159,27 @@ with its bad input, the flow from synthesis through placement, the sign-off
 command's early checks on the placed database, and the placement check with
 its bad inputs. The steps run four at a time, so the flow through
 placement bounds the time. CI took 29 minutes at `f6836ee`, and a rehearsal
-in a clean clone with an empty HOME 27 minutes at `9450d84`. On the host of
-`runs/route-rebuild.rst` the flow through placement alone took 24.6 minutes
-(synthesis 6.5, power grid 1.8, global placement 12.4 and placement 3.4), so
-CI stays above the 20 minutes aimed at. Other targets:
+in a clean clone with an empty HOME 27 minutes at `56c4abf` (synthesis 462 s,
+global placement 735 s, placement 196 s) and 29.7 minutes at `f5d86c5`, run
+beside `make signoff` on the same host. Under the test's parallel make,
+ORFS ran its synthesis twice side by side, because its netlist and SDC share
+one rule. Its make now runs serially, and synthesis alone then took 354 s
+with the same netlist. CI stays above the 20 minutes aimed at, and global
+placement, at 12 to 14 minutes, is most of the rest. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | builds the testbench with Verilator, with the RTL's assertions, the clock-gate checks of `tb/gate_checks.sv` and the count of idle L2 port cycles by reason of `tb/idle_reasons.sv`, and runs every run; `PLUSARGS=+seed=N` draws another stimulus and `POWERUP_SEED=N` starts the unreset flops and the SRAM models from random values |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow stages up to placement, each saving a database under `build/flow/` (placement is global placement with scan stitching, then repair and legalization) |
-| `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the clock trees of SLVT buffers, balanced by measured arrival, with the chains regrouped by clock leaf; in a second session a bounded setup repair, threshold swaps on paths near failing and hold repair at SS, TT and FF; global routing on M2 to M7; detailed routing with antenna repair (on `ROUTE_THREADS`, default 12); the ECO on the routed database (threshold swaps to SLVT on paths near failing, which keep every wire), then setup and slew repair at SS alone (`flow/eco_setup.tcl`) and the routing ECO (`flow/eco_route.tcl`: slew and hold repair at SS, TT and FF, legalization and the changed nets routed again); fill and the final database; and the GDS (`make final-picture` draws the unit map, `make final-wires-picture` the routed wires) |
+| `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the clock trees of SLVT buffers, balanced by measured arrival, with the chains regrouped by clock leaf; in a second session a bounded setup repair, threshold swaps on paths near failing and hold repair at SS, TT and FF; global routing on M2 to M7; detailed routing with antenna repair (on `ROUTE_THREADS`, default 12); the ECO on the routed database (threshold swaps to SLVT on paths near failing, which keep every wire), then setup and slew repair at SS alone (`flow/eco_setup.tcl`) and the routing ECO (`flow/eco_route.tcl`: slew and hold repair at SS, TT and FF, legalization and the changed nets routed again); a second round on the routed database in `build/flow/eco_round_2/` (`flow/eco_extract.tcl`, the setup repair with placement estimates for the nets it adds, `flow/eco_setup_round.tcl`, and the routing ECO); the nets that the rounds left without a wire routed on their own (`flow/eco_open_nets.tcl`); fill and the final database; and the GDS (`make final-picture` draws the unit map, `make final-wires-picture` the routed wires) |
 | `make clock-report` | the clock arrival at SS by group (SRAMs, each kind of gated branch, free and port registers) on `CLOCK_DB` (default the tree stage's database), as the tree and global-route stages report it |
 | `make setup-classes` | the failing setup endpoints at SS on `CLASS_DB` (default the tree stage's database; `CLASS_PARASITICS=global_routing` after global route), counted by launching and capturing register with their worst slack and mean clock skew |
 | `make handoff` | the hand-off views under `build/handoff/` from `build/flow/6_final.*` alone: GDS, LEF, late and early Liberty at the slow and fast corners (each corner in sessions of its own), netlists with and without physical cells, SPEF of each corner and the SDC of each mode |
 | `make handoff-check`, `handoff-check-bad` | reads each view back in a session of its own and compares the abstract's port timing in a one-instance top with the block's netlist and SPEF, with bad cases in `tests/cases/handoff_check/` |
 | `make signoff` | every stage to GDS, then the full `signoff run` and every own check below, those that do not read the command's results beside it; it fails if any step fails |
 | `make check-placed`, `check-placed-bad` | holds the placed design and the flow settings to the floorplan and scan targets, and shows that the check fails on each bad case in `tests/cases/placed_check/` |
-| `make check-final`, `check-final-bad` | the SLVT share (at most 25%), the starting utilization against 52% and the outline's 1.5:1 ratio on the final database, with bad cases in `tests/cases/final_check/` |
+| `make check-final`, `check-final-bad` | the SLVT share (at most 25%), the starting utilization against 52%, the outline's 1.5:1 ratio and a wire on every signal net of two or more pins on the final database, with bad cases in `tests/cases/final_check/` |
+| `make wire-ratio` | the extraction's wire capacitance against the placement estimate's on every net of the final database, by net size |
 | `make scan-shift`, `scan-shift-bad` | an Icarus simulation that shifts a pattern through every scan chain of the final netlist, with a broken and a shortened chain in `tests/cases/scan_shift/` |
 | `make four-state`, `four-state-bad` | an Icarus simulation of the synthesized netlist in which no control output may be unknown after reset, with a bad case in `tests/cases/four_state/` |
 | `make ir-maps`, `ir-maps-bad` | maps of each rail's static drop at 1.25 times the workload's power, with each SRAM at its stated power, from the sign-off run's voltage files, held to 3%, with bad cases in `tests/cases/ir_maps/` |
