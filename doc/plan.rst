@@ -385,7 +385,7 @@ of uncertainty and some 45 ps of on-chip variation. The logic after the SRAM
 output, the multiplexer and the broadcast to the contexts included, is
 therefore held to about half the period (450 ps) at equal clock arrival.
 
-Three things keep it there. The line counts that go with a record come from
+Four things keep it there. The line counts that go with a record come from
 its type field (two bits) instead of a count of its footprint. The
 first-record check compares the record with the trigger's line in the
 scheduler, beside the bank multiplexer, against a copy registered with the
@@ -489,8 +489,8 @@ outputs leave straight from the port registers.
 Floorplan
 ~~~~~~~~~
 
-Data flows west to east. The core is split into a west region about 58 um wide,
-a bank region about 88 um wide and an east region about 58 um wide. The index
+Data flows west to east. The core is split into a west region about 81 um wide,
+a bank region about 88 um wide and an east region about 81 um wide. The index
 stands against the west edge from the south edge up to about y = 84 um, with
 its pins facing east, and the window table stands beside it. The 66 fetch pins
 and the ingress are placed on the west edge above the index. The AHB register
