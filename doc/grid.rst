@@ -11,11 +11,11 @@ Straps
 ------
 
 Straps come in VSS and VDD pairs, and the pitch runs from one pair to the
-next. Offsets count from the core edge, except on M8 and M9, where they count
-from the die edge. The counts are the supply shapes of each net in the final
-database of the routed current RTL (``make signoff`` at ``f5d86c5``), as
-``make handoff`` lists them in ``build/handoff/work/views.log``. The earlier
-routed databases had the same counts.
+next. Offsets are taken from the core edge, except on M8 and M9, where they
+are taken from the die edge. The shape counts come from the final database of the routed
+current RTL (``make signoff`` at ``f5d86c5``), as ``make handoff`` lists them
+in ``build/handoff/work/views.log``. The earlier routed databases had the same
+counts.
 
 ===== ========== ========== ================ ========== ========== ==============================
 Layer Width (um) Pitch (um) Offset (um)      VSS shapes VDD shapes Role
@@ -29,29 +29,30 @@ M8    1.6        8.0        VSS 2.0, VDD 6.0 22         21         bump mesh, ru
 M9    1.6        8.0        VSS 2.0, VDD 6.0 32         32         bump mesh, running north-south
 ===== ========== ========== ================ ========== ========== ==============================
 
-M3 holds only the landing pads of the stacked vias from M2 to M5. The cuts
-from M6 to M7 and from M7 to M8 are 0.078 um apart and those from M8 to M9
-0.114 um, to keep the deck's via spacing. Over every SRAM a macro grid lays
-M5 straps (0.12 um wide, 2.16 um pitch, 0.5 um offset) within a 1.08 um halo
-and joins them down to the M4 pins and up to M6. The kit's LEF gives M8 and
-M9 no resistance, so the PDN stage sets 8.4e-3 and 8.9e-3 before it runs the
-grid check on both nets.
+M3 holds only the landing pads of the stacked vias from M2 to M5. The via
+cuts are spaced 0.078 um apart from M6 to M7 and from M7 to M8, and 0.114 um
+apart from M8 to M9, to meet the deck's via spacing. Over every SRAM a macro
+grid places M5 straps (0.12 um wide, 2.16 um pitch, 0.5 um offset) within a
+1.08 um halo and connects them down to the M4 pins and up to M6.
+
+The kit's LEF gives M8 and M9 no resistance. The PDN stage therefore sets
+8.4e-3 and 8.9e-3 before it runs the grid check on both nets.
 
 Bump feed points
 ----------------
 
 A bump sits at every (50i, 50j) um from the block origin, VSS where i + j is
-even and VDD where it is odd. With the nets 4 um apart, every 16 um landing
-pad covers a whole strap of each net, even a pad that the die edge cuts. For
-example, the VSS bump at (100, 0) um has its pad from x = 92 to 108 um, which
-holds the VSS straps at x = 98 and 106 um. A bump feeds each M9 strap of its
-net that lies wholly in its pad, at points 2 um apart along the strap's
-centre line. The Frontage-IPF block plan takes the 16 um pad as a
-conservative assumption for a 50 um pitch.
+even and VDD where it is odd. Because the nets are 4 um apart, every 16 um
+landing pad covers a whole strap of each net, even where the die edge cuts the
+pad. For example, the VSS bump at (100, 0) um has its pad from x = 92 to
+108 um, which holds the VSS straps at x = 98 and 106 um. A bump feeds each M9
+strap of its net that lies wholly in its pad, at points 2 um apart along the
+centre line of the strap. The Frontage-IPF block plan takes this pad size as
+a conservative assumption for the bump pitch.
 
 ``flow/bump_sources.tcl`` writes the points from the grid (``make
 bump-sources``) and stops if a bump lands on no strap of its net. Sign-off
-reads the committed copy, ``signoff/frontage_ipf.sources.toml``, and checks
+reads the committed copy (``signoff/frontage_ipf.sources.toml``) and checks
 that it equals the rebuilt file.
 
 ====================== ==========
@@ -67,20 +68,21 @@ Static drop
 -----------
 
 The limit is 3% per rail at 1.25 times the workload's power. The workload is
-the testbench's sustained run, with recording and replay together. The drop
-scales with current, so at the workload's own power each rail may drop
-3% / 1.25 = 2.4%, which is 16.8 mV at the typical corner's 0.70 V. Each SRAM
-counts with its stated power at an access every cycle, 1.4 mW for each
-256 x 64, 2.6 mW for the 256 x 128 and 0.9 mW for the 256 x 32, 14.7 mW in
-all. Sign-off reads run-time SRAM views with internal and leakage power set to
-zero (``make views``) and adds each stated figure, so each SRAM draws its
-stated power plus the switching of its pins.
+the testbench's sustained run, with recording and replay together. Because the
+drop scales with current, each rail may drop 3% / 1.25 = 2.4% at the workload's
+power, which is 16.8 mV at the typical corner's 0.70 V.
 
-At 1.25 times we hold each SRAM at exactly its stated power. ``make ir-maps``
-scales the sign-off run's drop, solves the drop of the SRAMs' share beyond
-their stated power (4.04 mW in all) on the same grid and sources
-(``scripts/ir_sram.tcl``), and takes it off node by node. The figures come
-from the sign-off run within ``make signoff`` at ``f5d86c5``
+Each SRAM is counted at its stated power for an access every cycle. That is
+1.4 mW for each 256 x 64, 2.6 mW for the 256 x 128 and 0.9 mW for the
+256 x 32, or 14.7 mW in all. Sign-off reads run-time SRAM views with internal
+and leakage power set to zero (``make views``) and adds each stated figure.
+Each SRAM then draws its stated power plus the switching of its pins.
+
+At 1.25 times we hold each SRAM at its stated power. ``make ir-maps`` scales
+the drop of the sign-off run and solves, on the same grid and sources, the drop
+of the SRAMs' share beyond their stated power (4.04 mW in all,
+``scripts/ir_sram.tcl``). It then subtracts that drop node by node. The figures
+come from the sign-off run within ``make signoff`` at ``f5d86c5``
 (``runs/eco-rounds.rst``) and from ``make ir-maps`` on its voltage files.
 
 ==== ================== ============== ============ =============================
@@ -93,25 +95,27 @@ VSS  6.55 mV, 0.94%     8.17 mV, 1.17% 1.83 points  (250.5, 87.5)
 The worst VDD node is the supply pin of the clock buffer
 ``clkbuf_6_51__f_core_clk_regs`` and the worst VSS node that of the clock
 buffer ``clkbuf_leaf_233_core_clk_regs`` near the east edge, both in the
-east half of the block.
-The maps ``runs/ir-map-vdd.png`` and ``runs/ir-map-vss.png`` show the worst
-drop in each 1.6 um square on a scale from 0 to 3%, mark the worst node with
-a cross and give the figures above.
+east half of the block. The maps ``runs/ir-map-vdd.png`` and
+``runs/ir-map-vss.png`` show the worst drop in each 1.6 um square on a scale
+from zero to the limit. They mark the worst node with a cross and give the
+figures above.
 
-The drop is measured from the bump pads, which the analysis takes as ideal,
-so it covers the block's grid from M9 down to the cell rails. The bumps, the
-package and the die's supply add their own drop on top.
+The drop is measured from the bump pads, which the analysis treats as ideal.
+It therefore covers the block's grid from M9 down to the cell rails. The
+bumps, the package and the die's supply add their own drop on top.
 
 Why the straps stay as sized
 ----------------------------
 
-The grid was sized once for margin, and we keep it. At 1.25 times the
-workload's power the worst rail drops 1.17%, so almost two thirds of the
-3% limit is left, and the grid is not what limits the block. The M8 and M9
-straps are set by the bumps rather than by current, since every 16 um pad
-must hold a whole strap of its own net wherever the 50 um bump map falls on
-the block, and that fixes 1.6 um straps on a 4 um net pitch. M8 and M9 carry
-no signal, so narrower straps there would free nothing. The M5 and M6 straps
-take tracks from the signals, but the freeze design and the current RTL routed
-without violations with them, so thinning them would gain nothing that the block
-needs and would give up margin that the levels above may want.
+The grid was sized once for margin, and we keep it. Even the worst rail at
+1.25 times the workload's power leaves almost two thirds of the limit unused
+(table above), and the grid is not what limits the block.
+
+The M8 and M9 straps are set by the bumps rather than by current. Every pad
+must hold a whole strap of its net wherever the bump map falls on the block,
+and that fixes the width of these straps and the spacing of the nets. Because
+M8 and M9 carry no signal, narrower straps there would free nothing. The M5
+and M6 straps take tracks from the signals, but the freeze design and the
+current RTL routed without violations with them. Thinning them would gain
+nothing that the block needs and would give up margin that the levels above
+may want.

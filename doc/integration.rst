@@ -2,15 +2,16 @@ Frontage-IPF integration notes
 ==============================
 
 Frontage-IPF (``frontage_ipf``) is the instruction-footprint replay prefetcher
-beside the instruction fetch unit of each core. It is handed over as one flat
-hard block in ASAP7, built for a 909 ps ``core_clk`` at the slow corner, and
+beside the instruction fetch unit of each core. It is delivered as one flat
+hard block in ASAP7, built for its ``core_clk`` period at the slow corner, and
 is placed 64 times on the server die. The port behaviour and the register map
-are in the Frontage-IPF interface specification. The figures below are those
-of the routed current RTL from ``make signoff`` at commit ``f5d86c5``
-(``runs/eco-rounds.rst``), whose views were written and read back as
-described under Views. That database is not signed off. It misses setup by
-36.5 ps at SS, meets the slew and capacitance limits and meets hold at
-every corner.
+are in the Frontage-IPF interface specification.
+
+The figures below are those of the routed current RTL from ``make signoff``
+at commit ``f5d86c5`` (``runs/eco-rounds.rst``). Its views were written and
+read back as described under Views. That database is not signed off. It
+misses setup by 36.5 ps at SS, but it meets the slew and capacitance limits
+and meets hold at every corner.
 
 Views
 -----
@@ -43,7 +44,7 @@ RC rules, so both SPEF files are the same extraction. The SDC files read the
 procedure that picks each budget's reference register from
 ``/opt/signoff/sdc.tcl``.
 
-``make handoff-check`` reads every view back in a tool session of its own and
+``make handoff-check`` reads every view back in a separate tool session and
 fails if any step fails or cannot run. The GDS is read in KLayout against the
 platform's layer map and the LEF's outline and pins, the LEF in OpenROAD
 against the rules below, the physical netlist against the final DEF, and the
@@ -92,27 +93,27 @@ where it is odd, so the block origin must sit on a VSS bump of the die's
 array. Every instance is placed unrotated (R0). A mirrored or rotated block
 would put bumps over straps of the other net, and the LEF gives no symmetry.
 
-The block is 256.77 um wide and 171.18 um high, so instances in a row step by
-at least six pitches (300 um) and rows by at least four (200 um). Both steps
-are even, so every instance keeps its origin on VSS. For example, the 64
-instances fit an 8 x 8 array with origins at (x0 + 300a, y0 + 200b) um for
-a, b = 0 to 7, where (x0, y0) is any VSS bump. The array then covers
-2,356.77 x 1,571.18 um, with 43.23 um between instances in a row and 28.82 um
-between rows.
+The die (see Outline and pins) is more than five pitches wide and more than
+three high. Instances in a row must therefore step by at least six pitches
+(300 um), and rows by at least four (200 um). Both steps are even, so every
+instance keeps its origin on VSS. For example, all the instances fit an
+8 x 8 array with origins at (x0 + 300a, y0 + 200b) um for a, b = 0 to 7, where
+(x0, y0) is any VSS bump. The array then covers 2,356.77 x 1,571.18 um, with
+43.23 um between instances in a row and 28.82 um between rows.
 
 ``make handoff-check`` places the LEF on the VSS bump (100, 100) um of a test
-top and finds that each of the 24 bumps over the block lands its 16 um pad
-wholly on at least one M9 strap of its own net. Every legal origin sees the
-same bumps at the same places relative to the block, so the check holds for
-each of them.
+top. It finds that each of the 24 bumps over the block lands its 16 um pad
+wholly on at least one M9 strap of its net. Every legal origin sees the same
+bumps at the same places relative to the block, and the check therefore holds
+for each of them.
 
 Routing over the block
 ----------------------
 
-The LEF obstructs M1 to M7 over the whole outline, so the chip routes no
-signal, clock or supply across the block on those layers. M8 and M9 over the
-block hold the block's supply straps, 1.6 um wide with VSS and VDD
-alternating every 4 um (M8 running east-west, M9 north-south), and the LEF
+The LEF obstructs M1 to M7 over the whole outline. The chip therefore routes
+no signal, clock or supply across the block on those layers. M8 and M9 over
+the block hold the block's supply straps, which are 1.6 um wide with VSS and
+VDD alternating every 4 um (M8 running east-west, M9 north-south). The LEF
 gives every strap as a pin of its net. The chip connects to the block only
 through its bump pads on the M9 straps. It must route no signal on M8 or M9
 over the block. The LEF leaves the 2.4 um gaps between straps open, so the
@@ -163,8 +164,8 @@ Reset           Active Behaviour at the boundary
                        inputs
 =============== ====== ======================================================
 
-``core_rst_n`` is bounded to one ``core_clk`` period (909 ps) from its launch
-outside the block without clock latency, so that an assertion reaches the
+``core_rst_n`` is bounded to one ``core_clk`` period from its launch outside
+the block without clock latency, so that an assertion reaches the
 synchronizer within a cycle. It has no hold or removal check. A core reset
 clears the core domain only, and an AHB reset clears the AHB register file,
 which then returns the core to IDLE. ``core_rst_n`` must also reset the L2's
@@ -175,10 +176,10 @@ Port budgets
 ------------
 
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives
-4 fF. The delays are the part of the period taken outside the block. Each one
-counts from the block's mean register clock arrival (the table above), not
-from the clock pin, so a neighbour's budget sits on top of the block's
-insertion delay. Every minimum delay is 0.
+4 fF. The delays are the part of the period taken outside the block. Each
+delay counts from the block's mean register clock arrival (the table above)
+rather than from the clock pin. A neighbour's budget therefore sits on top of
+the block's insertion delay. Every minimum delay is 0.
 
 ================================================ ======== ========= ==========
 Ports                                            Clock    Input max Output max
@@ -196,19 +197,20 @@ AHB inputs, ``ahb_hresetn`` included             ahb_hclk 1000 ps
 ``scan_out[15]``                                 ahb_hclk           600 ps
 ================================================ ======== ========= ==========
 
-In shift mode every input and output gets 2.0 ns of the 10 ns period on its
-own clock, with the scan ports of chains 0 to 14 on ``core_clk`` and those of
+In shift mode every input and output gets 2.0 ns of the shift period on its
+clock. The scan ports of chains 0 to 14 are on ``core_clk`` and those of
 chain 15 on ``ahb_hclk``.
 
 Timing models
 -------------
 
-The Liberty views give the block's own port timing at the budgets' boundary.
-Each arc counts from the block's pins and holds the block's 5% OCV and its
+The Liberty views give the block's port timing at the budgets' boundary.
+Each arc counts from the block's pins and includes the block's 5% OCV and its
 SRAM derates. The late view gives the latest clock-to-output and is read for
-setup, the early view the earliest and is read for hold, for example
+setup. The early view gives the earliest and is read for hold (for example
 ``read_liberty -max frontage_ipf_slow.lib`` and ``read_liberty -min
-frontage_ipf_slow_early.lib``. Both carry the same setup and hold arcs.
+frontage_ipf_slow_early.lib``). Both views carry the same setup and hold
+arcs.
 
 For the views to hold, the chip's timing must do three things:
 
@@ -218,42 +220,43 @@ For the views to hold, the chip's timing must do three things:
   arrival (the insertion delays above). The views also carry the nominal
   spread of the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
   arcs for the chip's clock tree.
-- Drive and load the ports as the budgets do. The arcs are set for a
-  ``BUFx2_ASAP7_75t_R`` into each pin's capacitance and 4 fF on each output.
-  Another driver or load moves them by its own difference in delay, and the
+- Drive and load the ports as the budgets do. The arcs are set for the
+  budgets' driver into each pin's capacitance and the budgets' load on each
+  output. Another driver or load moves them by its difference in delay. The
   views do not model the resistance of the block's wires to its pins.
 
 The ``core_rst_n`` bound has no clock latency or uncertainty in the block.
-Through the views it becomes a setup arc to ``core_clk`` for both edges, to
-which the chip's timing adds the 27 ps setup uncertainty, so the chip sees it
-27 ps tighter than the block does.
+Through the views it becomes a setup arc to ``core_clk`` for both edges. The
+chip's timing adds the ``core_clk`` setup uncertainty to it, and the chip
+therefore sees the bound tighter than the block does by that amount.
 
-Each corner is written in OpenROAD sessions of its own (``flow/abstract.tcl``,
+Each corner is written in separate OpenROAD sessions (``flow/abstract.tcl``,
 with the driving cells' slews from ``flow/abstract_drive.tcl``). The model
-writer sets the SDC's derates aside, counts no driving cell and keeps a single
+writer ignores the SDC's derates, counts no driving cell and keeps a single
 clock-to-output table for min and max. ``scripts/abstract_arcs.py`` therefore
 keeps the writer's pins, buses and table shapes and sets every arc to the
-block's port timing, measured in the same session with the derates, the
-BUFx2 drivers and the 4 fF loads, and without clock uncertainty. No model is
-written for shift mode.
+block's port timing. That timing is measured in the same session with the
+derates and the budgets' drivers and loads, and without clock uncertainty. No
+model is written for shift mode.
 
 ``make handoff-check`` places both views of each corner in a generated top
-(``scripts/handoff_top.py``), one instance with every port on a top port,
-driven, loaded and constrained as the budgets in
-``signoff/frontage_ipf.limits.toml`` assume. It compares the port timing
-there with the block's own netlist and SPEF, each corner in a session of its
-own. For an input the figures are the latest arrival that meets setup and the
-earliest that meets hold, for an output the latest and earliest arrival, all
-from the clock edge at the drivers' inputs. The check fails if a figure is
-missing on either side, more than 5 ps optimistic or more than 30 ps
-pessimistic.
+(``scripts/handoff_top.py``). The top holds one instance with every port on a
+top port, driven, loaded and constrained as the budgets in
+``signoff/frontage_ipf.limits.toml`` assume. The check compares the port
+timing there with the block's netlist and SPEF, each corner in a separate
+session. For an input the figures are the latest arrival that meets setup and
+the earliest that meets hold. For an output they are the latest and earliest
+arrival. All are taken from the clock edge at the drivers' inputs. The check
+fails if a figure is missing on either side, more than 5 ps optimistic or
+more than 30 ps pessimistic.
 
-The table gives the difference, abstract in the top less the block alone,
-over the 295 timed ports and both edges (1,178 figures a corner). Positive is
-later. For setup and for the earliest output a later time is optimistic, for
-hold and for the latest output an earlier one. The last column is the model
-as ``write_timing_model`` gives it, which is what ``make handoff`` delivered
-before (case ``liberty_nominal`` of ``make handoff-check-bad``, SS only).
+The table gives the abstract's figure in the top less the figure of the block
+alone, over the 295 timed ports and both edges (1,178 figures a corner).
+Positive is later. For setup and for the earliest output a later time is
+optimistic, and for hold and for the latest output an earlier time is. The
+last column is the model as ``write_timing_model`` gives it, which is what
+``make handoff`` delivered before (case ``liberty_nominal`` of
+``make handoff-check-bad``, SS only).
 
 ================= ======== ======= ======= =======================
 Ports             Figure   SS (ps) FF (ps) Writer's model, SS (ps)
@@ -278,19 +281,20 @@ AHB outputs (34)  earliest 0.0     0.0     +24.6 to +455.6
 ================= ======== ======= ======= =======================
 
 A 0.0 is within 0.01 ps. The run was ``make handoff`` and ``make
-handoff-check`` within ``make signoff`` at ``f5d86c5``, which gave the same
-agreement as on the earlier routed databases. The agreement shows that
-the views carry the block's timing at the budgets' boundary and that the top
-charges the drivers as the views assume. It does not test other drivers or
-loads, and the SRAM arcs inside the block rest on the typical-only SRAM
-views, derated by 10% either way, so the port timing of a path through an
-SRAM would be an estimate. No port path passes through an SRAM (the note of
+handoff-check`` within ``make signoff`` at ``f5d86c5``, and it gave the same
+agreement as the earlier routed databases. The agreement shows that the views
+carry the block's timing at the budgets' boundary and that the top charges
+the drivers as the views assume. It does not test other drivers or loads.
+
+Note that the SRAM arcs inside the block rest on the typical-only SRAM views,
+derated by 10% either way. The port timing of a path through an SRAM would
+therefore be an estimate. No port path passes through an SRAM (the note of
 ``block-slow`` in ``make handoff-check``).
 
 Scan and test
 -------------
 
-Sixteen scan chains are stitched after placement, chains 0 to 14 on
+Sixteen scan chains are stitched after placement, with chains 0 to 14 on
 ``core_clk`` and chain 15 on ``ahb_hclk``. The tester shifts every chain at
 100 MHz on both clocks, and no chain crosses between the clocks.
 
@@ -304,8 +308,8 @@ Pin             Functional   Shift
 =============== ============ ==================================================
 
 With ``scan_enable`` held at 1, OpenSTA passes no clock edge through a clock
-gate whose test enable is held high, so the shift SDC leaves the 9,750
-endpoints behind the gates untimed there. Sign-off times them.
+gate whose test enable is held high. The shift SDC therefore leaves the 9,750
+endpoints behind the gates untimed. Sign-off times them.
 
 Supply
 ------
@@ -313,4 +317,4 @@ Supply
 The grid, its bump feed points and its drop are in Frontage-IPF power grid.
 The block's static drop at 1.25 times the workload's power is 0.97% on VDD
 and 1.17% on VSS of 0.70 V, measured from ideal bump pads. The drop in the
-bumps, the package and the die's own supply comes on top of it.
+bumps, the package and the die's supply comes on top of it.
