@@ -114,8 +114,8 @@ The LEF obstructs M1 to M7 over the whole outline. The chip therefore routes
 no signal, clock or supply across the block on those layers. M8 and M9 over
 the block hold the block's supply straps, which are 1.6 um wide with VSS and
 VDD alternating every 4 um (M8 running east-west, M9 north-south). The LEF
-gives every strap as a pin of its net. The chip connects to the block only
-through its bump pads on the M9 straps. It must route no signal on M8 or M9
+gives every strap as a pin of its net. The chip's supply reaches the block
+only through its bump pads on the M9 straps. It must route no signal on M8 or M9
 over the block. The LEF leaves the 2.4 um gaps between straps open, so the
 chip's own routing blockage over the outline on M8 and M9 must enforce this.
 
