@@ -160,8 +160,9 @@ command's early checks on the placed database, and the placement check with
 its bad inputs. The steps run four at a time, so the flow through
 placement bounds the time. CI took 29 minutes at `f6836ee`, and a rehearsal
 in a clean clone with an empty HOME 27 minutes at `56c4abf` (synthesis 462 s,
-global placement 735 s, placement 196 s) and 29.7 minutes at `f5d86c5`, run
-beside `make signoff` on the same host. Under the test's parallel make,
+global placement 735 s, placement 196 s), 29.7 minutes at `f5d86c5` beside
+`make signoff`, and 26.2 minutes alone at `bd250d9` (synthesis 385 s, global
+placement 766 s, placement 188 s). Under the test's parallel make,
 ORFS ran its synthesis twice side by side, because its netlist and SDC share
 one rule. Its make now runs serially, and synthesis alone then took 354 s
 with the same netlist. CI stays above the 20 minutes aimed at, and global
