@@ -36,7 +36,8 @@ grid places M5 straps (0.12 um wide, 2.16 um pitch, 0.5 um offset) within a
 1.08 um halo and connects them down to the M4 pins and up to M6.
 
 The kit's LEF gives M8 and M9 no resistance. The PDN stage therefore sets
-8.4e-3 and 8.9e-3 before it runs the grid check on both nets.
+8.4e-3 and 8.9e-3 kohm per um, the platform's extraction rules for the two
+layers, before it runs the grid check on both nets.
 
 Bump feed points
 ----------------
@@ -108,7 +109,7 @@ Why the straps stay as sized
 ----------------------------
 
 The grid was sized once for margin, and we keep it. Even the worst rail at
-1.25 times the workload's power leaves almost two thirds of the limit unused
+1.25 times the workload's power leaves about three fifths of the limit unused
 (table above), and the grid is not what limits the block.
 
 The M8 and M9 straps are set by the bumps rather than by current. Every pad

@@ -590,8 +590,9 @@ period less uncertainty and variation.
 Insertion is about 410 ps at SS after the tree stage. It was 438 ps on the
 routed current RTL with LVT buffers (Sign-off on the routed current RTL, Own
 checks). The port registers must lie within 5% of the period (45 ps) of the
-mean arrival at every corner, which is why each scan chain begins and ends on
-an ungated register.
+mean arrival at every corner. The registers behind ``scan_in`` and ahead of
+``scan_out`` are port registers too, so each scan chain begins and ends on an
+ungated register, which the tree clocks with the other port registers.
 
 Testbench
 ---------
