@@ -105,10 +105,11 @@ $(FLOW_BUILD)/5_eco_route.odb: $(call flow_stamp,flow/eco_route.tcl flow/common.
 # Each round takes the routed database of the round before in place of the
 # swapped database, in a folder of its own with links to the scripts and
 # constraints. There the database is extracted, the setup repair runs again
-# with estimates for the nets that it adds or changes
-# (flow/eco_setup_round.tcl), and the routing ECO's script routes the
-# changes. The final stage reads the last round's routed database.
-# $(1): the round, $(2): the routed database that it starts from
+# with estimates for the nets that it adds or changes, and the routing ECO's
+# script routes the changes. The final stage reads the last round's routed
+# database.
+# $(1): the round, $(2): the routed database that it starts from, $(3): the
+# setup repair's script
 eco_folder = $(FLOW_BUILD)/eco_round_$(1)
 
 define eco_round
@@ -124,11 +125,11 @@ $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco.spef: $$(call flow_stamp,flow/eco_ex
 	  bash -c "cd $(call eco_folder,$(1)) && $$(FLOW_OPENROAD) flow/eco_extract.tcl" > $(FLOW_LOGS)/eco_extract_$(1).log 2>&1 \
 	  || { tail -40 $(FLOW_LOGS)/eco_extract_$(1).log; exit 1; }
 
-$(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco_setup.odb: $$(call flow_stamp,flow/eco_setup_round.tcl flow/common.tcl \
+$(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco_setup.odb: $$(call flow_stamp,flow/$(3).tcl flow/common.tcl \
     $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco.odb $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco.spef $(FLOW_SDC))
-	/usr/bin/time -f "eco_setup_round $(1): %e s" -a -o $(FLOW_LOGS)/times.txt \
-	  bash -c "cd $(call eco_folder,$(1)) && $$(FLOW_OPENROAD) flow/eco_setup_round.tcl" > $(FLOW_LOGS)/eco_setup_round_$(1).log 2>&1 \
-	  || { tail -40 $(FLOW_LOGS)/eco_setup_round_$(1).log; exit 1; }
+	/usr/bin/time -f "$(3) $(1): %e s" -a -o $(FLOW_LOGS)/times.txt \
+	  bash -c "cd $(call eco_folder,$(1)) && $$(FLOW_OPENROAD) flow/$(3).tcl" > $(FLOW_LOGS)/$(3)_$(1).log 2>&1 \
+	  || { tail -40 $(FLOW_LOGS)/$(3)_$(1).log; exit 1; }
 
 $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco_route.odb: $$(call flow_stamp,flow/eco_route.tcl flow/common.tcl flow/corners.tcl \
     $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco.odb $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco_setup.odb \
@@ -139,11 +140,15 @@ $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco.spef $(call eco_folder,$(1))/$(FLOW_
   $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 endef
 
-$(eval $(call eco_round,2,$(FLOW_BUILD)/5_eco_route.odb))
+$(eval $(call eco_round,2,$(FLOW_BUILD)/5_eco_route.odb,eco_setup_round))
+
+# The third round starts with clock skew at the worst capture registers
+# (flow/eco_setup_skew.tcl).
+$(eval $(call eco_round,3,$(call eco_folder,2)/$(FLOW_BUILD)/5_eco_route.odb,eco_setup_skew))
 
 # Nets that the last round left without a wire are routed on their own
 # (flow/eco_open_nets.tcl), and the final stage reads the result.
-ECO_LAST = $(call eco_folder,2)/$(FLOW_BUILD)/5_eco_route.odb
+ECO_LAST = $(call eco_folder,3)/$(FLOW_BUILD)/5_eco_route.odb
 $(FLOW_BUILD)/5_eco_last.odb: $(call flow_stamp,$(ECO_LAST))
 	cp $(ECO_LAST) $@
 
