@@ -13,7 +13,7 @@ Straps
 Straps come in VSS and VDD pairs, and the pitch runs from one pair to the
 next. Offsets are taken from the core edge, except on M8 and M9, where they
 are taken from the die edge. The shape counts come from the final database of the routed
-current RTL (``make signoff`` at ``f5d86c5``), as ``make handoff`` lists them
+current RTL (``make signoff`` at ``88dbc9b``), as ``make handoff`` lists them
 in ``build/handoff/work/views.log``. The earlier routed databases had the same
 counts.
 
@@ -83,14 +83,14 @@ At 1.25 times we hold each SRAM at its stated power. ``make ir-maps`` scales
 the drop of the sign-off run and solves, on the same grid and sources, the drop
 of the SRAMs' share beyond their stated power (4.04 mW in all,
 ``scripts/ir_sram.tcl``). It then subtracts that drop node by node. The figures
-come from the sign-off run within ``make signoff`` at ``f5d86c5``
-(``runs/eco-rounds.rst``) and from ``make ir-maps`` on its voltage files.
+come from the sign-off run within ``make signoff`` at ``88dbc9b``
+(``runs/eco-round-skew.rst``) and from ``make ir-maps`` on its voltage files.
 
 ==== ================== ============== ============ =============================
 Rail Workload (68.0 mW) 1.25 times     Margin to 3% Worst node at 1.25 times (um)
 ==== ================== ============== ============ =============================
-VDD  5.51 mV, 0.79%     6.79 mV, 0.97% 2.03 points  (194.0, 96.9)
-VSS  6.55 mV, 0.94%     8.17 mV, 1.17% 1.83 points  (250.5, 87.5)
+VDD  5.52 mV, 0.79%     6.80 mV, 0.97% 2.03 points  (194.0, 96.9)
+VSS  6.56 mV, 0.94%     8.17 mV, 1.17% 1.83 points  (250.5, 87.5)
 ==== ================== ============== ============ =============================
 
 The worst VDD node is the supply pin of the clock buffer

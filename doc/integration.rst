@@ -8,9 +8,9 @@ is placed 64 times on the server die. The port behaviour and the register map
 are in the Frontage-IPF interface specification.
 
 The figures below are those of the routed current RTL from ``make signoff``
-at commit ``f5d86c5`` (``runs/eco-rounds.rst``). Its views were written and
-read back as described under Views. That database is not signed off. It
-misses setup by 36.5 ps at SS, but it meets the slew and capacitance limits
+at commit ``88dbc9b`` (``runs/eco-round-skew.rst``). Its views were written
+and read back as described under Views. That database is not signed off. It
+misses setup by 17.4 ps at SS, but it meets the slew and capacitance limits
 and meets hold at every corner.
 
 Views
@@ -144,15 +144,15 @@ SRAM clock pins are not among the registers.
 ======== ====== ========= ============ ======== ========================
 Clock    Corner Registers Insertion    Skew     Earliest to latest
 ======== ====== ========= ============ ======== ========================
-core_clk SS     13,203    381.2 ps     84.7 ps  342.3 to 427.0 ps
-core_clk FF     13,203    246.6 ps     56.0 ps  218.2 to 274.2 ps
+core_clk SS     13,203    381.4 ps     88.0 ps  342.3 to 430.4 ps
+core_clk FF     13,203    246.7 ps     56.9 ps  218.3 to 275.1 ps
 ahb_hclk SS     516       159.7 ps     12.5 ps  155.3 to 167.8 ps
 ahb_hclk FF     516       103.4 ps     6.3 ps   101.2 to 107.5 ps
 ======== ====== ========= ============ ======== ========================
 
 These come from the delivered netlist and SPEF with the functional SDC in
 OpenSTA (``make handoff-check``, files ``block_func_slow_clocks.tsv`` and
-``block_func_fast_clocks.tsv``) at ``f5d86c5``. Sign-off's clocks check
+``block_func_fast_clocks.tsv``) at ``88dbc9b``. Sign-off's clocks check
 passes on the same database.
 
 =============== ====== ======================================================
@@ -264,24 +264,24 @@ Ports             Figure   SS (ps) FF (ps) Writer's model, SS (ps)
 fetch inputs (65) setup    0.0     0.0     +25.3 to +28.5
 fetch inputs (65) hold     0.0     0.0     -24.4 to -20.9
 ``fetch_ready``   latest   0.0     0.0     -26.5 to -26.0
-``fetch_ready``   earliest 0.0     0.0     +70.0 to +86.9
+``fetch_ready``   earliest 0.0     0.0     +69.9 to +86.7
 credits (2)       setup    0.0     0.0     +29.9 to +31.8
 credits (2)       hold     0.0     0.0     -24.1 to -21.8
 requests (114)    latest   0.0     0.0     -27.6 to -21.8
 requests (114)    earliest 0.0     0.0     +40.8 to +47.6
-AHB inputs (46)   setup    0.0     0.0     +8.2 to +28.0
-AHB inputs (46)   hold     0.0     0.0     -18.8 to -11.1
-AHB outputs (34)  latest   0.0     0.0     -39.6 to -13.7
-AHB outputs (34)  earliest 0.0     0.0     +24.6 to +455.6
-``core_rst_n``    setup    -27.0   -27.0   +366.9
+AHB inputs (46)   setup    0.0     0.0     +8.3 to +28.0
+AHB inputs (46)   hold     0.0     0.0     -18.7 to -11.2
+AHB outputs (34)  latest   0.0     0.0     -39.5 to -13.7
+AHB outputs (34)  earliest 0.0     0.0     +24.7 to +455.4
+``core_rst_n``    setup    -27.0   -27.0   +366.8
 ``scan_in`` (16)  setup    0.0     0.0     +12.5 to +29.2
 ``scan_in`` (16)  hold     0.0     0.0     -24.7 to -12.0
 ``scan_out`` (16) latest   0.0     0.0     -27.3 to -22.2
-``scan_out`` (16) earliest 0.0     0.0     +37.0 to +46.5
+``scan_out`` (16) earliest 0.0     0.0     +37.0 to +46.4
 ================= ======== ======= ======= =======================
 
 A 0.0 is within 0.01 ps. The run was ``make handoff`` and ``make
-handoff-check`` within ``make signoff`` at ``f5d86c5``, and it gave the same
+handoff-check`` within ``make signoff`` at ``88dbc9b``, and it gave the same
 agreement as the earlier routed databases. The agreement shows that the views
 carry the block's timing at the budgets' boundary and that the top charges
 the drivers as the views assume. It does not test other drivers or loads.

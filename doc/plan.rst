@@ -595,14 +595,14 @@ mean arrival at every corner. The registers behind ``scan_in`` and ahead of
 ungated register, which the tree clocks with the other port registers.
 
 After routing, the last ECO round delays the clock of single registers where
-that pays. A register that misses setup at its D input while the paths that
-it launches have slack to spare gets one or two delay buffers (BUFx2, RVT,
-about 27 ps each at SS) between its leaf buffer and its clock pin, with 15 ps
-of margin left on both sides. The registers that share a leaf and qualify
-share the chain. Most of them are the scheduler's ``lane_line`` and
-``read_granted`` registers and the ``lines`` registers of two contexts,
-which their leaves clock up to 86 ps ahead of the contexts that launch into
-them. None of them is a port register.
+that pays. A register that misses setup at its D input while the paths that it
+launches have slack to spare gets one or two delay buffers (BUFx2, RVT) between
+its leaf buffer and its clock pin, with 15 ps of margin left on both sides. At
+SS one buffer adds 27 to 41 ps and two about 52 ps. The registers that share a
+leaf and qualify share the chain. The 92 registers so treated are mostly the
+scheduler's ``lane_line`` and ``read_granted`` registers and the ``lines``
+registers of two contexts, which their leaves clock up to 86 ps ahead of the
+contexts that launch into them. None of them is a port register.
 
 Testbench
 ---------

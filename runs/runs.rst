@@ -48,6 +48,7 @@ Run                                Contexts  Stage        WNS (ps)  TNS (ns)   H
 ``route-rebuild``                  12        detailed     -96.9     -8.48      3.4   \-       0      118,756    16,414
 ``eco-setup-route``                12        detailed     -97.9     -5.22      6.8   \-       0      118,872    16,439
 ``eco-rounds``                     12        detailed     -36.5     -0.87      8.3   \-       0      119,014    16,465
+``eco-round-skew``                 12        detailed     -17.4     -0.10      5.8   \-       0      119,093    16,471
 ================================== ========= ============ ========= ========== ===== ======== ====== ========== ============
 
 The records:
@@ -130,3 +131,7 @@ The records:
   repair adds, a second ECO round routed, a net that it left open and the
   stage that routes such nets, a third round that stopped, and ``make
   signoff`` on the result.
+- ``eco-round-skew.rst``: a third ECO round that delays the clock of
+  capture registers with slack on their own outputs and swaps the cells of
+  the paths that still miss, without a setup repair; the route guides taken
+  off for its session and given back; ``make signoff`` on the result.

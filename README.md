@@ -8,7 +8,7 @@ recorded stream, replays that stream to the L2 as prefetches, paced by the
 demand that the core has consumed. It is one flat block, `frontage_ipf`, in
 ASAP7 at 1.1 GHz, built once and stamped 64 times on the server die.
 
-![Routed current RTL by unit after the second ECO round: the ten SRAMs, each unit's cells in its own colour, and the M8 and M9 supply straps](runs/eco-rounds.png)
+![Routed current RTL by unit after the third ECO round: the ten SRAMs, each unit's cells in its own colour, and the M8 and M9 supply straps](runs/eco-round-skew.png)
 
 The specification is `doc/plan.rst` (function, microarchitecture, sizes,
 floorplan, grid and clocking) with `doc/interface.rst` (ports, registers and
@@ -54,24 +54,22 @@ Changes since the freeze, each with its report:
 
 The current RTL (that of `dfb5959`) is routed without violations and taken
 through the ECOs, the final stage and the sign-off command with every group
-by `make signoff` (`runs/eco-rounds.rst`).
+by `make signoff` (`runs/eco-round-skew.rst`).
 
 ## Targets and results
 
-The design is **not signed off**. Rows that name `f5d86c5` come from `make
+The design is **not signed off**. Rows that name `88dbc9b` come from `make
 signoff SIGNOFF_FLAGS=--record` at that commit: the current RTL (that of
 `dfb5959`), with the stages up to the swap ECO from a build that started
-empty at `d6dce19` (same scripts), the first ECO round of `56c4abf`, and the
-second round, the routing of open nets and the final stage of `f5d86c5`
-(`runs/eco-rounds.rst`). The sign-off command ran with every group in both
-modes at the SS, TT and FF corners. It ended SIGNOFF FAIL only because the
-pending row for the slew limit no longer had a miss under it; with that row
-taken out, `signoff run --only electrical,slack` on the same database ended
-as the README's last row gives. 27 checks pass, including routing, DRC, LVS,
-parasitics, electrical, clocks, the gate simulation of the routed netlist,
-power and IR, and setup slack stays open in `signoff/pending`. Every own
-check of `make signoff` passed. Rows that name `56c4abf` or `d6dce19` come
-from the runs before.
+empty at `d6dce19` (same scripts), the first ECO round of `56c4abf`, the
+second round of `f5d86c5`, and the third round, the routing of open nets
+and the final stage of `7262988` (`runs/eco-round-skew.rst`; `88dbc9b`
+changed documents only). The sign-off command ran with every group in both
+modes at the SS, TT and FF corners and ended SIGNOFF OPEN. 28 checks pass,
+including routing, DRC, LVS, parasitics, electrical, clocks, the gate
+simulation of the routed netlist, power and IR, and setup slack stays open
+in `signoff/pending`. Every own check of `make signoff` passed. Rows that
+name `f5d86c5`, `56c4abf` or `d6dce19` come from the runs before.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -80,18 +78,18 @@ from the runs before.
 | Trigger-to-prefetch latency | at most 8 cycles | 8 | testbench `latency`, `5f894c0` |
 | Core clock at SS with 5% OCV, placed, current RTL | 909 ps, within 45 ps at placement | WNS -14.4 ps, one failing endpoint, ideal clocks | `runs/route-dr24.rst`, `dfb5959` |
 | Core clock at SS, current RTL after the tree and global route | no negative slack | flow of `dfb5959`: -53.4 ps after the tree, -131.7 ps (TNS -80.3 ns) after global route; flow at HEAD (SLVT tree, swaps after the tree): -45.2 ps and TNS -0.28 ns after the tree, not routed (open) | `runs/route-dr24.rst`, `dfb5959`; `runs/clock-tree-slvt-buffers.rst`, `cd9fc7c` |
-| Core clock at SS, current RTL routed | no negative slack | -130.8 ps (TNS -27.8 ns) after the route, -96.9 ps (TNS -8.48 ns, 496 endpoints) after the threshold swaps (`d6dce19`), -97.9 ps (TNS -5.22 ns, 285 endpoints) after the first ECO round (`56c4abf`), -36.5 ps (TNS -0.87 ns, 109 endpoints) after the second; worst from context 10's `busy` to `lane_line[100]` with 86 ps of clock skew against it (open) | `runs/route-rebuild.rst`, `runs/eco-setup-route.rst`, `runs/eco-rounds.rst`, `make signoff` at `f5d86c5` |
-| Hold, current RTL routed, every corner | no negative slack | +8.3 ps worst over SS, TT and FF, both modes | `runs/eco-rounds.rst`, `f5d86c5` |
-| Slew, current RTL routed | at most 320 ps | no pin over at SS, TT and FF, worst 304.0 ps at SS (8 pins over after the first ECO round, 60, 37 and 66 before it) | `runs/eco-rounds.rst`, `f5d86c5` |
-| Clock port skew | at most 45.5 ps (core_clk) | 17.8 ps at SS; insertion 381.2 ps, skew 84.7 ps | `runs/eco-rounds.rst`, `f5d86c5` |
-| Detailed routing | no violations | current RTL: 0 router violations, no antenna violation (1 h 59 min on twelve threads, peak 43.3 GB, `d6dce19`); each ECO round's routing 0 violations in about 68 minutes; DRC and LVS pass after the second round | `runs/route-rebuild.rst`, `runs/eco-rounds.rst`, `f5d86c5` |
+| Core clock at SS, current RTL routed | no negative slack | -130.8 ps (TNS -27.8 ns) after the route, -96.9 ps (TNS -8.48 ns, 496 endpoints) after the threshold swaps (`d6dce19`), -97.9 ps (TNS -5.22 ns, 285 endpoints) after the first ECO round (`56c4abf`), -36.5 ps (TNS -0.87 ns, 109 endpoints) after the second (`f5d86c5`), -17.4 ps (TNS -0.10 ns, 16 endpoints) after the third, which delays the clock of 92 capture registers; worst from context 10's `busy` to `lane_line[52]` (open) | `runs/route-rebuild.rst`, `runs/eco-setup-route.rst`, `runs/eco-rounds.rst`, `runs/eco-round-skew.rst`, `make signoff` at `88dbc9b` |
+| Hold, current RTL routed, every corner | no negative slack | +5.8 ps worst over SS, TT and FF, both modes | `runs/eco-round-skew.rst`, `88dbc9b` |
+| Slew, current RTL routed | at most 320 ps | no pin over at SS, TT and FF, worst 304.0 ps at SS (8 pins over after the first ECO round, 60, 37 and 66 before it) | `runs/eco-round-skew.rst`, `88dbc9b` |
+| Clock port skew | at most 45.5 ps (core_clk) | 18.0 ps at SS; insertion 381.4 ps, skew 88.0 ps | `runs/eco-round-skew.rst`, `88dbc9b` |
+| Detailed routing | no violations | current RTL: 0 router violations, no antenna violation (1 h 59 min on twelve threads, peak 43.3 GB, `d6dce19`); each ECO round's routing 0 violations in 48 to 68 minutes; DRC and LVS pass after the third round | `runs/route-rebuild.rst`, `runs/eco-rounds.rst`, `runs/eco-round-skew.rst`, `88dbc9b` |
 | Placed cells | about 110,000 at 12 contexts (first estimate 50,000, corrected); sign-off size check | 110,831 placed and 118,034 routed with the trees and hold buffers (`dfb5959`); 121,222 routed (freeze); size check passes at 111,928 synthesized cells (freeze) | `runs/route-dr24.rst`, `runs/route-eco-dr24.rst`, `runs/signoff-routed.rst` |
 | Outline | 1.5:1 at 52% | core 250.29 x 166.86 um, die 256.77 x 171.18 um, 51.9% at the start | `make check-final`, `runs/signoff-routed.rst` |
-| SLVT share | at most 25% | 17.2% of 119,014 standard cells after the second ECO round | `make check-final`, `f5d86c5` |
-| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | 0.79% VDD and 0.94% VSS at the workload's power; 0.97% VDD and 1.17% VSS at 1.25 times with each SRAM at its stated power | `runs/eco-rounds.rst`, `make ir-maps`, `f5d86c5` |
-| Hand-off views | the abstract's port timing equals the block's | 0.0 ps at SS and FF on 1,178 figures each, to the comparison's 0.1 ps; `core_rst_n` 27 ps pessimistic | `runs/eco-rounds.rst`, `make handoff-check`, `f5d86c5` |
-| Scan shift through every chain | every chain shifts | 16 chains of 13,707 flops on the routed netlist | `make scan-shift`, `f5d86c5` |
-| Sign-off | SIGNOFF PASS | not reached: the full run ended SIGNOFF FAIL with 27 checks passing, electrical failing only on its stale pending row and slack open (record written by the run); `--only electrical,slack` with the row removed: electrical passes, slack open | `runs/eco-rounds.rst`, `make signoff` at `f5d86c5` |
+| SLVT share | at most 25% | 17.2% of 119,093 standard cells after the third ECO round | `make check-final`, `88dbc9b` |
+| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | 0.79% VDD and 0.94% VSS at the workload's power; 0.97% VDD and 1.17% VSS at 1.25 times with each SRAM at its stated power | `runs/eco-round-skew.rst`, `make ir-maps`, `88dbc9b` |
+| Hand-off views | the abstract's port timing equals the block's | 0.0 ps at SS and FF on 1,178 figures each, to the comparison's 0.1 ps; `core_rst_n` 27 ps pessimistic | `runs/eco-round-skew.rst`, `make handoff-check`, `88dbc9b` |
+| Scan shift through every chain | every chain shifts | 16 chains of 13,707 flops on the routed netlist | `make scan-shift`, `88dbc9b` |
+| Sign-off | SIGNOFF PASS | not reached: SIGNOFF OPEN, 28 checks passing and slack open (record written by the run) | `runs/eco-round-skew.rst`, `make signoff` at `88dbc9b` |
 
 ## Status
 
@@ -105,26 +103,25 @@ the hand-off views (`make handoff`) and their read-back, with scan stitching by 
 clock trees with measured balancing, hold repair at three corners, detailed routing without
 violations and fill; the slew and capacitance limits at every corner after
 the second ECO round; `make signoff` on the routed current RTL in both
-modes (`f5d86c5`); our own checks, each seen to fail on its bad inputs, and each
+modes (`88dbc9b`); our own checks, each seen to fail on its bad inputs, and each
 run on the routed design.
 
 Open (what the sign-off command judges as a miss is listed in
 `signoff/pending`):
 
-- Setup timing. The routed current RTL misses by 36.5 ps at SS (TNS
-  -0.87 ns, 109 endpoints) after a second ECO round on the routed database,
-  in which the nets that the setup repair adds get a placement estimate
-  scaled to the extraction (`runs/eco-rounds.rst`); after the first round it
-  missed by 97.9 ps (TNS -5.22 ns, 285 endpoints), because the clones and
-  buffers of that repair had no parasitics (`runs/eco-setup-route.rst`).
-  The worst path runs from context 10's `busy` register, clocked 86 ps
-  after `lane_line[100]`, through two long nets of 68 and 50 ps of wire.
-  Most of the remaining endpoints are the lane registers and the
-  contexts' line registers. A third round stopped in the setup repair with
-  `GRT-0703` inside the incremental global route. With the route guides
-  removed and no incremental route in the session it ran to its end
-  (-0.47 ns in the session), but that needs a change of the round's script
-  and so the second round again, and it was not routed.
+- Setup timing. The routed current RTL misses by 17.4 ps at SS (TNS
+  -0.10 ns, 16 endpoints) after a third ECO round on the routed database
+  (`runs/eco-round-skew.rst`). That round delays the clock of 92 registers
+  that the tree clocked early and whose own outputs had slack to spare,
+  with one or two buffers on their leaf nets, and swaps the cells of the
+  paths that still miss to SLVT. It runs no setup repair, because the
+  repair's placement estimate on the long nets it touches made the status
+  counter's path fail in the session. The second round had left -36.5 ps
+  (TNS -0.87 ns, 109 endpoints, `runs/eco-rounds.rst`). What remains are
+  `lane_line` and `read_granted_two` registers with too little slack on
+  their own outputs for a delay, behind the fan-out of context 10's `busy`,
+  and the contexts' `check_failed`, read from history bank 7, which is
+  clocked about 80 ps after them.
 - The prefetch rate has little margin (DR-24, fixed in the scheduler at
   `dfb5959`). Seeds 1 to 10 and the gate simulation's random starts give
   2,000 prefetches per 1,000 cycles with no idle port cycle, but ten of
@@ -161,8 +158,9 @@ its bad inputs. The steps run four at a time, so the flow through
 placement bounds the time. CI took 29 minutes at `f6836ee`, and a rehearsal
 in a clean clone with an empty HOME 27 minutes at `56c4abf` (synthesis 462 s,
 global placement 735 s, placement 196 s), 29.7 minutes at `f5d86c5` beside
-`make signoff`, and 26.2 minutes alone at `bd250d9` (synthesis 385 s, global
-placement 766 s, placement 188 s). Under the test's parallel make,
+`make signoff`, 26.2 minutes alone at `bd250d9` (synthesis 385 s, global
+placement 766 s, placement 188 s), and 27.3 minutes at `88dbc9b` beside
+`make signoff`. Under the test's parallel make,
 ORFS ran its synthesis twice side by side, because its netlist and SDC share
 one rule. Its make now runs serially, and synthesis alone then took 354 s
 with the same netlist. CI stays above the 20 minutes aimed at, and global
@@ -172,7 +170,7 @@ placement, at 12 to 14 minutes, is most of the rest. Other targets:
 |---|---|
 | `make bench` | builds the testbench with Verilator, with the RTL's assertions, the clock-gate checks of `tb/gate_checks.sv` and the count of idle L2 port cycles by reason of `tb/idle_reasons.sv`, and runs every run; `PLUSARGS=+seed=N` draws another stimulus and `POWERUP_SEED=N` starts the unreset flops and the SRAM models from random values |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow stages up to placement, each saving a database under `build/flow/` (placement is global placement with scan stitching, then repair and legalization) |
-| `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the clock trees of SLVT buffers, balanced by measured arrival, with the chains regrouped by clock leaf; in a second session a bounded setup repair, threshold swaps on paths near failing and hold repair at SS, TT and FF; global routing on M2 to M7; detailed routing with antenna repair (on `ROUTE_THREADS`, default 12); the ECO on the routed database (threshold swaps to SLVT on paths near failing, which keep every wire), then setup and slew repair at SS alone (`flow/eco_setup.tcl`) and the routing ECO (`flow/eco_route.tcl`: slew and hold repair at SS, TT and FF, legalization and the changed nets routed again); a second round on the routed database in `build/flow/eco_round_2/` (`flow/eco_extract.tcl`, the setup repair with placement estimates for the nets it adds, `flow/eco_setup_round.tcl`, and the routing ECO); the nets that the rounds left without a wire routed on their own (`flow/eco_open_nets.tcl`); fill and the final database; and the GDS (`make final-picture` draws the unit map, `make final-wires-picture` the routed wires) |
+| `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the clock trees of SLVT buffers, balanced by measured arrival, with the chains regrouped by clock leaf; in a second session a bounded setup repair, threshold swaps on paths near failing and hold repair at SS, TT and FF; global routing on M2 to M7; detailed routing with antenna repair (on `ROUTE_THREADS`, default 12); the ECO on the routed database (threshold swaps to SLVT on paths near failing, which keep every wire), then setup and slew repair at SS alone (`flow/eco_setup.tcl`) and the routing ECO (`flow/eco_route.tcl`: slew and hold repair at SS, TT and FF, legalization and the changed nets routed again); a second round on the routed database in `build/flow/eco_round_2/` (`flow/eco_extract.tcl`, the setup repair with placement estimates for the nets it adds, `flow/eco_setup_round.tcl`, and the routing ECO); a third round in `build/flow/eco_round_3/` with clock delays at capture registers and threshold swaps in place of the setup repair (`flow/eco_setup_skew.tcl`); the nets that the rounds left without a wire routed on their own (`flow/eco_open_nets.tcl`); fill and the final database; and the GDS (`make final-picture` draws the unit map, `make final-wires-picture` the routed wires) |
 | `make clock-report` | the clock arrival at SS by group (SRAMs, each kind of gated branch, free and port registers) on `CLOCK_DB` (default the tree stage's database), as the tree and global-route stages report it |
 | `make setup-classes` | the failing setup endpoints at SS on `CLASS_DB` (default the tree stage's database; `CLASS_PARASITICS=global_routing` after global route), counted by launching and capturing register with their worst slack and mean clock skew |
 | `make handoff` | the hand-off views under `build/handoff/` from `build/flow/6_final.*` alone: GDS, LEF, late and early Liberty at the slow and fast corners (each corner in sessions of its own), netlists with and without physical cells, SPEF of each corner and the SDC of each mode |
