@@ -178,6 +178,15 @@ Not done
 
 - No setup repair ran in this round, for the reason above. The resistance
   of the placement estimate is still not calibrated.
+- A probe on the final database, whose script is not kept in the
+  repository, sized up by one step each cell with an output slew over 40 ps
+  on paths within 5 ps of failing, with the final extraction kept: 14 cells,
+  -17.4 to -15.5 ps and TNS -95.4 to -61.9 ps in the session, 10
+  endpoints. Its first pass made the worst path 1.8 ps worse through the
+  larger input loads. It was not routed, and a fourth round on it was not
+  started, since it leaves the block short of passing.
+- Hold at FF is +5.8 ps. A top that times the block flat may see a few ps
+  less, which this figure leaves little room for.
 - ``flow/eco_setup_skew.tcl`` repeats the start of
   ``flow/eco_setup_round.tcl``, ``flow/eco_setup.tcl`` and
   ``flow/eco_route.tcl`` (reading, estimates and the net and cell lists;
