@@ -44,23 +44,27 @@ The 92 registers behind the buffers are 13 leaves of ``lane_line``, 6 of
 buffer (26.8 to 41.4 ps, 31.3 ps on average) and three got two (51.4 to
 51.7 ps). ``lane_line[100]`` moved from 405.6 to 457.0 ps.
 
-Three trials came first, each writing its database:
+Three trials of the session came first. The first stopped, and the second
+and third wrote the database that the committed script then replaced:
 
 - ``insert_buffer -net`` on the name given to the first buffer's net failed
   (STA-0143, then RSZ-3001), because the command appends a number to the
   net name. The script now finds each new net from the register's clock
   pin.
-- Stages counted ahead of time at 20 ps a buffer gave 62 buffers on the
-  same 43 leaves and the same -18.9 ps, since a buffer measured 27 to 41 ps.
-  The stages are now added one at a time and measured.
-- The setup repair of the second round after the skew (``repair_timing
-  -setup -setup_margin 15 -repair_tns 100``) took the session from -18.9
-  to -30.8 ps and the TNS from -156.7 to -171.5 ps. Its worst endpoint,
-  ``u_status_crossing.count[158]``, was not failing before. The repair had
-  touched the long net behind ``place28151`` (``BUFx12f``, 25.2 fF, 61.4 ps)
-  on that path, which then took the placement estimate with the platform's
-  resistance in place of its extraction. The round therefore runs no setup
-  repair.
+- In the second trial, stages counted ahead of time at 20 ps a buffer gave
+  62 buffers on the same 43 leaves and the same -18.9 ps, since a buffer
+  measured 27 to 41 ps. The stages are now added one at a time and
+  measured.
+- In the same trial, the setup repair of the second round followed the
+  skew (``repair_timing -setup -setup_margin 15 -repair_tns 100``). It took
+  the session from -18.9 to -30.8 ps and the TNS from -156.7 to
+  -171.5 ps. Its worst endpoint, ``u_status_crossing.count[158]``, was not
+  failing before. The repair had touched the long net behind
+  ``place28151`` (``BUFx12f``, 25.2 fF, 61.4 ps) on that path, which then
+  took the placement estimate with the platform's resistance in place of
+  its extraction. The round therefore runs no setup repair.
+- The third trial added the stages one at a time, with no setup repair and
+  no swaps: 46 buffers and the same -18.9 ps.
 
 Route guides
 ------------
