@@ -646,7 +646,7 @@ resets     each reset alone, in mid-traffic and in mid-handshake, a transfer
            in the first cycle after each, and ``fetch_ready`` and both
            valids low as soon as ``core_rst_n`` falls, with no ``core_clk``
            edge, at power-up and between two edges with a request on each
-           port
+           port or on one port alone
 states     state changes under traffic, the flush, and a PAUSE written right
            behind a WINDOW_SIZE write, after which no request may follow the
            STATUS read that shows CONFIG_BUSY clear
@@ -654,7 +654,7 @@ wrap       a replay that reaches the write pointer, stale, false and
            lap-aliased index hits, and two hits covered by a span that runs
            past the end of the pointer range
 credits    credits at zero, an extra credit with none outstanding and one
-           in the cycle of a port's first request (the depth and no more
+           in the cycle of each port's first request (the depth and no more
            sent after it, CREDIT_ERROR set), a core reset with requests
            outstanding, and the queue's offer with one line queued (DR-23)
 bounds     a bound written one word at a time, lines on and beside the edges,

@@ -1944,6 +1944,37 @@
         wait_quiet();
       end
       check_counters();
+
+      // An extra credit in the cycle of port 1's first request. A core reset first clears the CREDIT_ERROR left by
+      // the port 0 case, which would hide this one. Port 0 is held as well, so that the lines past its depth go to
+      // port 1.
+      core_reset(8);
+      after_core_reset();
+      heads.delete();
+      record_streams(heads, 1, 40, 3);
+      begin
+        longint taken_before;
+        logic [31:0] status;
+
+        if (l2_arrival[1].size() != 0 || model.credits[1] != L2_QUEUE_DEPTH || credit_error_expected)
+          fail("bench: port 1 not idle with every credit home before the extra credit");
+        taken_before = requests_taken[1];
+        l2_hold = '{1, 1};
+        credit_on_send[1] = 1;
+        put(KIND_MISS, heads[0], ASID, 0, 0);
+        core_cycles(200);
+        if (credit_on_send[1] || !credit_error_expected)
+          fail("bench: no extra credit beside a request on port 1");
+        if (requests_taken[1] - taken_before != longint'(L2_QUEUE_DEPTH))
+          fail($sformatf("port 1 sent %0d requests after an extra credit in the cycle of its first, with no credit returned, expected %0d",
+                         requests_taken[1] - taken_before, L2_QUEUE_DEPTH));
+        ahb_read(REG_STATUS, status);
+        if (!status[STATUS_CREDIT_ERROR])
+          fail($sformatf("STATUS %h without CREDIT_ERROR after an extra credit beside a request on port 1", status));
+        l2_hold = '{0, 0};
+        wait_quiet();
+      end
+      check_counters();
       finish_run();
     endtask
 
@@ -2322,19 +2353,22 @@
         fail($sformatf("prefetch1_valid %b %s", prefetch1_valid, when));
     endfunction
 
-    // Asserts core_rst_n between two edges at which both ports send, and checks the outputs before the next edge
-    task reset_between_edges(int cycles);
+    // Asserts core_rst_n between two edges at which the chosen ports send and the others are idle, and checks
+    // the outputs before the next edge
+    task reset_between_edges(int cycles, bit send0 = 1, bit send1 = 1);
       longint asserted_edge;
       int guard;
+      string sending;
 
+      sending = send0 && send1 ? "a request on each port" : $sformatf("a request on port %0d alone", send0 ? 0 : 1);
       guard = 0;
       do begin
         @(posedge core_clk);
         #(core_period_ns * 0.1);
         guard++;
-      end while (!(prefetch0_valid === 1'b1 && prefetch1_valid === 1'b1 && fetch_ready === 1'b1) && guard < 400);
+      end while (!(prefetch0_valid === send0 && prefetch1_valid === send1 && fetch_ready === 1'b1) && guard < 400);
       if (guard >= 400)
-        fail("bench: no cycle with a request on both ports");
+        fail($sformatf("bench: no cycle with %s", sending));
 
       asserted_edge = core_edge;
       fork
@@ -2343,7 +2377,7 @@
           #(core_period_ns * 0.1);
           if (core_edge != asserted_edge)
             fail("bench: the outputs after the core reset were checked after the next edge");
-          check_reset_outputs("after core_rst_n fell between edges, before the next edge");
+          check_reset_outputs($sformatf("after core_rst_n fell between edges with %s, before the next edge", sending));
         end
       join
     endtask
@@ -2422,6 +2456,20 @@
       put(KIND_MISS, heads[0], ASID, 0, 0);
       reset_between_edges(8);
       after_core_reset();
+
+      // The same with one port sending. The other port's L2 keeps every request, so that port runs out of
+      // credits and its valid stays low.
+      for (int port = 0; port < 2; port++) begin
+        heads.delete();
+        set_state(STATE_RECORD);
+        record_streams(heads, 1, 40, 3);
+        set_state(STATE_REPLAY);
+        l2_hold[1 - port] = 1;
+        put(KIND_MISS, heads[0], ASID, 0, 0);
+        reset_between_edges(8, port == 0, port == 1);
+        l2_hold = '{0, 0};
+        after_core_reset();
+      end
 
       // Core reset in mid-handshake: the new WINDOW_SIZE reaches the core afterwards
       heads.delete();
