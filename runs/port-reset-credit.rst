@@ -146,8 +146,69 @@ incremental route after the hold repair (1,573 buffers, 35 minutes) was clean.
 The worst paths are the earlier classes: context 10's ``lines[0]`` to
 ``lane_row[8]`` (-126.2 ps) and ``lane_row[10]`` (-95.5 ps), and
 ``lane_line[63]`` to the filter's ``stage_in_bounds[1]`` (-98.1 ps). The
-155.7 ps wire of the first build's global route is not among them. The
-detailed route was started on this database and stopped after a few minutes,
-because it could not end before the work was handed in. The detailed route,
-the ECO rounds, the final stage and ``make signoff`` have not been run on the
-mended RTL.
+155.7 ps wire of the first build's global route is not among them.
+
+Detailed route and threshold swaps
+----------------------------------
+
+The same make command went on from this global route database at ``a600b99``
+(stage scripts unchanged since ``80a5bd6``), with the route on twelve
+threads. Only short testbench runs ran beside the route, and a CI rehearsal
+beside the swap and setup stages.
+
+=============== ========= ==================================================
+Stage           Time (s)  Note
+=============== ========= ==================================================
+detailed route  11,983    0 violations, no antenna violation; peak 45.9 GB
+threshold swaps 1,467     2,283 cells swapped in eight rounds
+ECO setup       1,222     first round, -81.6 ps at SS with new nets bare
+=============== ========= ==================================================
+
+The router went 49,971, 10,036, 7,981, 319, 1 and then 0 violations, and its
+first three iterations took 44, 59 and 51 minutes. The whole route took 1.6
+times as long as on the first host (7,501 s in ``route-rebuild.rst``). The swap stage
+extracts the routed database and reports, at SS, TT and FF:
+
+::
+
+   Before the ECO
+     slow setup WNS  -149.9 ps, TNS -18235.6 ps; hold WNS    12.9 ps, TNS      0.0 ps
+     typical setup WNS    92.4 ps, TNS      0.0 ps; hold WNS     2.7 ps, TNS      0.0 ps
+     fast setup WNS   137.4 ps, TNS      0.0 ps; hold WNS    -5.2 ps, TNS    -10.7 ps
+   After the ECO
+     slow setup WNS  -127.9 ps, TNS  -4401.2 ps; hold WNS    12.9 ps, TNS      0.0 ps
+     fast setup WNS   137.4 ps, TNS      0.0 ps; hold WNS    -5.2 ps, TNS    -10.7 ps
+
+The swaps raised the SLVT share from 14.4% to 16.3%. The route cost 23.7 ps
+of slack against the global route's estimate, and the swaps won back 22 ps of
+it and three quarters of the TNS. The layout of ``dfb5959`` went from
+-130.8 ps to -96.9 ps over the same two stages (``route-rebuild.rst``), so
+this build starts the ECO rounds 31 ps further behind. Hold at FF misses by
+5.2 ps (TNS -10.7 ps). The routing ECO repairs hold at the three corners in
+its first round, so this miss is left to it.
+
+The core_clk registers arrive between 372.3 and 462.8 ps at SS (mean
+402.8 ps), and the ten SRAMs between 394.4 and 422.4 ps. The electrical
+report of the swapped database lists slew above the 320 ps limit at SS, the
+worst 503 ps at the input of a placement buffer, which the setup and slew
+repair of the first ECO round takes up.
+
+The first ECO round's setup session then ran (1,222 s against 363 s for the
+layout of ``dfb5959`` on the first host). Its slew repair put 51 buffers on
+74 nets and resized 7 cells. The setup repair started from 567 endpoints
+that fail with its 15 ps margin (173 without it), resized or swapped 579
+cells, swapped pins on 104 and cloned 9, and stopped short (RSZ-0062):
+
+::
+
+   Slow corner, ECO's extraction, before the repairs: setup WNS -127.9 ps, TNS -4401.2 ps, failing endpoints 173
+   After the slew repair: setup WNS -127.9 ps, TNS -4399.1 ps, failing endpoints 173
+   After the setup repair: setup WNS -81.6 ps, TNS -305.7 ps, failing endpoints 25
+
+These figures count the new nets as bare pins. On the layout of ``dfb5959``
+the same session reached +2.9 ps and the routed result was -97.9 ps
+(``eco-setup-route.rst``), so this round will not end near zero either. The
+flow was stopped before the round's routing session, which takes about two
+hours on this host and would not have ended before the work was handed in.
+The routing of the first round, the later rounds, the final stage and ``make
+signoff`` have not been run on the mended RTL.

@@ -51,6 +51,7 @@ Run                                Contexts  Stage        WNS (ps)  TNS (ns)   H
 ``eco-round-skew``                 12        detailed     -17.4     -0.10      5.8   \-       0      119,093    16,471
 ``port-reset-credit``              12        global route -155.6    -14.14     14.9  0        \-     119,540    16,498
 ``port-reset-credit`` (second)     12        global route -126.2    -18.62     13.9  0        \-     119,471    16,497
+``port-reset-credit`` (routed)     12        detailed     -127.9    -4.40      -5.2  \-       0      119,471    16,497
 ================================== ========= ============ ========= ========== ===== ======== ====== ========== ============
 
 The records:
@@ -143,5 +144,6 @@ The records:
 - ``port-reset-credit.rst``: the L2 port valids during a core reset and the
   extra credit of a send, the tests that fail on the RTL before the fix, and
   the layout of the mended RTL from an empty build folder, built twice
-  through global route on two hosts, and the full route that follows a
-  congested incremental route.
+  through global route on two hosts, the full route that follows a
+  congested incremental route, and the second build's detailed route and
+  threshold swaps.
