@@ -1451,6 +1451,24 @@
     // states: state changes under traffic, and the flush
     //--------------------------------------------------------------------------
 
+    // Zero-count chains of the paused case, ten rows apart, which is more than the nine rows that one releases
+    localparam int PAUSED_CHAINS = 3;
+    localparam int CHAIN_SPACING = 10;
+
+    // A row of full footprints, one record per slot
+    task dense_row(ref line_t dense[$]);
+      align_slot(0);
+      for (int r = 0; r < ROW_SLOTS; r++) begin
+        line_t opening;
+        opening = fresh_line(0);
+        for (int offset = 0; offset < 16; offset++)
+          dense.push_back({opening[45:4], 4'(offset)});
+      end
+      record_program(dense, ASID, 0, 1);
+      record_break(0, 4);
+      expect_indexed(dense[0], ASID, "dense stream");
+    endtask
+
     task test_states();
       line_t stream_s[$];
       line_t stream_t[$];
@@ -1542,6 +1560,57 @@
       wait_quiet();
       check_counters();
 
+      // The same writes while a row of full footprints is sent, so that the flush finds the context with lines
+      // buffered and the queue taking them
+      set_state(STATE_RECORD);
+      begin
+        line_t dense[$];
+        longint sent_before;
+        dense_row(dense);
+        set_state(STATE_REPLAY);
+        sent_before = prefetches_seen;
+        put(KIND_MISS, dense[0], ASID, 0, 0);
+        wait (prefetches_seen > sent_before + 8);
+        issue_held = 1;
+        ahb_write(REG_WINDOW_SIZE, 32'd3);
+        ahb_write(REG_CONTROL, 32'(STATE_IDLE));
+        ahb_write(REG_CONTROL, 32'(STATE_REPLAY));
+        wait_config_done();
+        wait_live(STATE_REPLAY);
+        model.configure(STATE_REPLAY, 3, registers.bound_low, registers.bound_high, 1);
+        issue_held = 0;
+        wait_quiet();
+        note($sformatf("states: %0d of the dense row's %0d lines sent around the flush", prefetches_seen - sent_before,
+                       dense.size() - 1));
+        if (prefetches_seen - sent_before >= dense.size() - 1)
+          fail("bench: the whole dense row was sent, so the flush came after it");
+      end
+      check_counters();
+
+      // PAUSE while contexts release rows of zero count, each as soon as its count comes back from the window
+      // table. The PAUSE arrives with count reads in flight, and the rows that they release must wait for REPLAY.
+      // The triggers go latest first, so that no span covers a later one.
+      set_state(STATE_RECORD);
+      set_window(1);
+      begin
+        line_t chain[$];
+        align_slot(ROW_SLOTS - 1);
+        for (int i = 0; i <= PAUSED_CHAINS * CHAIN_SPACING * ROW_SLOTS; i++)
+          chain.push_back(fresh_line());
+        record_program(chain, ASID, 0, 2);
+        record_break(0, 4);
+        set_state(STATE_REPLAY);
+        for (int c = PAUSED_CHAINS - 1; c >= 0; c--) begin
+          expect_indexed(chain[1 + c * CHAIN_SPACING * ROW_SLOTS], ASID, "zero-count chain");
+          put(KIND_MISS, chain[1 + c * CHAIN_SPACING * ROW_SLOTS], ASID, 0, 0);
+        end
+        set_state(STATE_PAUSE);
+        core_cycles(40);
+        set_state(STATE_REPLAY);
+        wait_quiet();
+      end
+      check_counters();
+
       // PAUSE written right behind a WINDOW_SIZE write while both ports send, with STATUS read in every AHB
       // cycle after it. CONFIG_BUSY clears only once the core holds the PAUSE, so no request may follow the
       // read that shows it clear.
@@ -1551,16 +1620,7 @@
         logic [31:0] status;
         longint sent_before;
         int reads;
-        align_slot(0);
-        for (int r = 0; r < ROW_SLOTS; r++) begin
-          line_t opening;
-          opening = fresh_line(0);
-          for (int offset = 0; offset < 16; offset++)
-            dense.push_back({opening[45:4], 4'(offset)});
-        end
-        record_program(dense, ASID, 0, 1);
-        record_break(0, 4);
-        expect_indexed(dense[0], ASID, "dense stream");
+        dense_row(dense);
         set_state(STATE_REPLAY);
         sent_before = prefetches_seen;
         put(KIND_MISS, dense[0], ASID, 0, 0);

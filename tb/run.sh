@@ -22,7 +22,7 @@ cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.
 verilator --binary --assert --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
   --top-module "$top" -Mdir "$build/obj" -o "$top" -Itb \
   $files tb/macros/*.v -v "$cells" model/frontage_ipf_model_pkg.sv tb/frontage_ipf_tb.sv tb/gate_checks.sv \
-  tb/idle_reasons.sv tb/context_busy.sv \
+  tb/idle_reasons.sv tb/context_busy.sv tb/internal_checks.sv \
   > "$build/build.log" 2>&1 || {
   tail -40 "$build/build.log"
   exit 1
