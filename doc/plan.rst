@@ -205,6 +205,10 @@ in slot 6 releases them at 20 and 100.
 
 The released limit is the first slot of the first row not yet released.
 
+Rows are released only in REPLAY. A count that comes back from the window
+table in the first cycles of a PAUSE is kept, and the release that it allows
+waits for the first REPLAY cycle after the PAUSE.
+
 States
 ~~~~~~
 
@@ -224,7 +228,10 @@ Each write of IDLE or RECORD to CONTROL also sets a flush request that
 travels with the next configuration transfer and is held until it is
 delivered. The core frees all contexts when it receives it. Two quick writes
 such as IDLE then REPLAY can reach the core as one transfer that says REPLAY,
-and the flush is what still ends the old streams in that case.
+and the flush is what still ends the old streams in that case. The contexts
+see the flush a cycle after the core receives it, and the line selection
+takes none of their lines from that cycle on. Lines already in the lanes or
+the queue may still be sent.
 
 Resets
 ~~~~~~
@@ -285,6 +292,10 @@ bank being written. With one miss per cycle each record can hold a single line,
 and two prefetches a cycle then need two records a cycle. The third read lets
 the context buffers refill after a cancelled context or a blocked bank, and
 keeps the sustained rate from falling below two lines a cycle.
+
+Each SRAM macro, in the history as in the index and the window table, is
+enabled only in a cycle in which it is read or written. An idle macro keeps
+its last output.
 
 Each context buffers three pairs of records and asks for the next one or two
 records whenever a pair is free. Up to three of its reads are then in flight,
@@ -647,7 +658,9 @@ resets     each reset alone, in mid-traffic and in mid-handshake, a transfer
            valids low as soon as ``core_rst_n`` falls, with no ``core_clk``
            edge, at power-up and between two edges with a request on each
            port or on one port alone
-states     state changes under traffic, the flush, and a PAUSE written right
+states     state changes under traffic, the flush, the same flush while a
+           row of full footprints is sent, a PAUSE while three contexts
+           release rows of zero count, and a PAUSE written right
            behind a WINDOW_SIZE write, after which no request may follow the
            STATUS read that shows CONFIG_BUSY clear
 wrap       a replay that reaches the write pointer, stale, false and
@@ -722,7 +735,7 @@ replacement cost 6.9 cycles on average, and every context was busy in 94.0%
 to 97.0% of the window.
 
 ``make bench`` (``tb/run.sh``) builds the bench with the RTL's assertions and
-binds three files into the RTL that the sign-off command leaves out. The first
+binds four files into the RTL that the sign-off command leaves out. The first
 holds the clock-gate checks (``tb/gate_checks.sv``). The second,
 ``tb/idle_reasons.sv``, gives a reason for each cycle of the workload's steady
 window in which an L2 port holds a credit and sends nothing. It names the queue
@@ -734,10 +747,14 @@ write's bank, read arbitration, or nothing released. The third,
 ``tb/context_busy.sv``, counts the workload's busy share. Without it, as in the
 sign-off command's runs on the RTL and the netlists, the workload prints that
 the share is not measured, and ``make bench`` fails a workload run that prints
-this. ``PLUSARGS=+seed=N`` draws another stimulus, and ``POWERUP_SEED=N``
-starts the unreset flops and the SRAM models from random values. Verilator
-draws the stimulus from that seed too unless a ``+seed`` is given, as in the
-gate simulation's random starts.
+this. The fourth, ``tb/internal_checks.sv``, checks three rules that no port
+shows. The line selection takes no line in the cycle in which the contexts see
+a flush (see States), no context moves its released limit outside REPLAY (see
+Pacing), and no SRAM macro is enabled in a cycle in which its wrapper is asked
+neither to read nor to write. ``PLUSARGS=+seed=N`` draws another stimulus,
+and ``POWERUP_SEED=N`` starts the unreset flops and the SRAM models from
+random values. Verilator draws the stimulus from that seed too unless a
+``+seed`` is given, as in the gate simulation's random starts.
 Without ``POWERUP_SEED`` the resets run starts
 from the random values of seed 1, because its power-up case cannot fail on
 flops that all start at zero. The sign-off command's bench check starts the
@@ -763,17 +780,34 @@ stay survivors:
   the clock-gate checks.
 
 A second draw (``--seed 2``) catches 27 of 30 mutants and 20 of 20 in control
-logic. Its three survivors have no test:
+logic. Its three survivors show at no port, and the draw still counts them as
+survivors, because the sign-off command's bench sees the ports only.
+``make bench`` catches each of them with a check of ``tb/internal_checks.sv``:
 
 - ``!stop`` stuck at 1 in the scheduler's ``go``. Run and stop are both high
   only in the cycle in which a flush arrives while the state stays REPLAY. The
   lanes may then take up to three more lines, as if the flush had arrived one
   core cycle later, and the interface leaves that cycle free behind the
-  configuration handshake.
+  configuration handshake. In the states run the flush that arrives while a
+  row of full footprints is sent finds the context with lines and the queue
+  ready, and the selection check fails.
 - ``run`` stuck at 1 in a context's ``release_row``. A count read that returns
   in the first cycles of a PAUSE releases its row then instead of in the first
   REPLAY cycle after it, which moves a release by a cycle or two at an edge
-  that the handshake sets.
+  that the handshake sets. In the states run the PAUSE that arrives while
+  three contexts release rows of zero count finds their count reads in flight,
+  and the release check fails.
 - History bank 7's enable stuck at 1. The bank then reads row 0 while idle,
   and its data is used only in the cycle after a read of the bank's own
-  port. The sign-off command's proof of this ran out of time.
+  port. The sign-off command's proof of this ran out of time. Every run fails
+  the macro check in its first cycle, during the reset.
+
+The draw put the second mutant in context 1. The PAUSE case reaches only the
+contexts that hold a count or wait for one when the PAUSE arrives, and a
+probe of their pacing state on seeds 0 to 129 found contexts 0 and 1 there
+every time and context 2 on 73 seeds. A mutant in context 2 would therefore
+be caught on about half the seeds, and one in a higher context on none. The
+flush case found the context with lines on each of these seeds. The macro
+check compares a macro's enable with its wrapper's, so it does not see a
+fault in the enable logic of the history buffer, the index or the window
+table.

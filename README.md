@@ -153,7 +153,13 @@ Open (what the sign-off command judges as a miss is listed in
 - Two mutants survive the sign-off command's bench because no port can show
   them (`doc/plan.rst`, Testbench): an ASID bit inverted at ingress (4 in
   the current draw) and a context's clock-gate enable stuck at 1 (109),
-  which `make bench` catches with `tb/gate_checks.sv`.
+  which `make bench` catches with `tb/gate_checks.sv`. The three survivors
+  of the second draw (`--seed 2`) show at no port either, and `make bench`
+  catches them with `tb/internal_checks.sv` in the states run (the
+  selection after a flush, a release in PAUSE) and in every run (bank 7's
+  enable). On seeds 0 to 129 the PAUSE case reached contexts 0 and 1 every
+  time, context 2 on about half the seeds and no higher context
+  (`doc/plan.rst`, Mutants).
 - The detailed route of the block needs 1 to 3 hours on twelve
   threads, depending on the host, and peaks at 43 to 46 GB of the
   machine's 48. The first iteration's violations are mostly on M2, where
@@ -193,7 +199,7 @@ placement, at 12 to 14 minutes, is most of the rest. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator, with the RTL's assertions, the clock-gate checks of `tb/gate_checks.sv` and the count of idle L2 port cycles by reason of `tb/idle_reasons.sv` and the workload's count of cycles with every context busy of `tb/context_busy.sv`, and runs every run; `PLUSARGS=+seed=N` draws another stimulus and `POWERUP_SEED=N` starts the unreset flops and the SRAM models from random values |
+| `make bench` | builds the testbench with Verilator, with the RTL's assertions, the clock-gate checks of `tb/gate_checks.sv` and the count of idle L2 port cycles by reason of `tb/idle_reasons.sv` and the workload's count of cycles with every context busy of `tb/context_busy.sv` and the checks of `tb/internal_checks.sv` on the selection at a flush, releases outside REPLAY and the SRAM enables, and runs every run; `PLUSARGS=+seed=N` draws another stimulus and `POWERUP_SEED=N` starts the unreset flops and the SRAM models from random values |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow stages up to placement, each saving a database under `build/flow/` (placement is global placement with scan stitching, then repair and legalization) |
 | `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the clock trees of SLVT buffers, balanced by measured arrival, with the chains regrouped by clock leaf; in a second session a bounded setup repair, threshold swaps on paths near failing and hold repair at SS, TT and FF; global routing on M2 to M7; detailed routing with antenna repair (on `ROUTE_THREADS`, default 12); the ECO on the routed database (threshold swaps to SLVT on paths near failing, which keep every wire), then setup and slew repair at SS alone (`flow/eco_setup.tcl`) and the routing ECO (`flow/eco_route.tcl`: slew and hold repair at SS, TT and FF, legalization and the changed nets routed again); a second round on the routed database in `build/flow/eco_round_2/` (`flow/eco_extract.tcl`, the setup repair with placement estimates for the nets it adds, `flow/eco_setup_round.tcl`, and the routing ECO); a third round in `build/flow/eco_round_3/` with clock delays at capture registers and threshold swaps in place of the setup repair (`flow/eco_setup_skew.tcl`); the nets that the rounds left without a wire routed on their own (`flow/eco_open_nets.tcl`); fill and the final database; and the GDS (`make final-picture` draws the unit map, `make final-wires-picture` the routed wires) |
 | `make clock-report` | the clock arrival at SS by group (SRAMs, each kind of gated branch, free and port registers) on `CLOCK_DB` (default the tree stage's database), as the tree and global-route stages report it |
