@@ -212,3 +212,78 @@ flow was stopped before the round's routing session, which takes about two
 hours on this host and would not have ended before the work was handed in.
 The routing of the first round, the later rounds, the final stage and ``make
 signoff`` have not been run on the mended RTL.
+
+First ECO round
+---------------
+
+The same make command went on from the first round's setup database at
+``232c3ad`` (stage scripts unchanged since ``80a5bd6``), with only short
+testbench runs beside the routing sessions and a CI rehearsal beside the
+second round's extraction and setup sessions.
+
+================= ========= ================================================
+Stage             Time (s)  Note
+================= ========= ================================================
+routing ECO, 1    7,748     stopped in the third iteration on a pin without
+                            an access point (DRT-1231)
+routing ECO, 2    9,295     0 violations, no antenna violation
+extraction, 2     1,049     -155.3 ps, TNS -5.28 ns at SS; hold -11.9 ps (FF)
+================= ========= ================================================
+
+Both sessions made the same repairs before routing. The slew repair found 34
+nets and added one buffer, and the hold repair at SS, TT and FF found 65
+endpoints (worst -5.2 ps) and ended at +8.0 ps with 82 hold buffers. After
+legalization 273 cells were new or moved and 216 stood beside them, and
+1,096 nets went back to the router, 449 of them scan enable nets. The first
+session's router went 23,317 and 2,840 violations in its first two
+iterations (44 and 42 minutes) and then stopped:
+
+::
+
+   [ERROR DRT-1231] Pin u_status_crossing.count\[170\]$_SDFF_PN0_/D does not have access point
+
+The register is none of the cells that the round changed, and its net had
+kept its wire. The script listed the pin, and the second session sent that
+net back to the router too. This time it went 23,312, 2,840, 1,729, 66 and
+then 6 and 0 violations (8,557 s of routing), with the memory at about 47 GB
+and up to 4.8 GB in swap. The retry doubled the round, which took 4 h 44 min
+in all. OpenROAD issue 6344 reports the same message for a pin that
+had an access point after pin access. We have no way to foresee it, so each
+later round can take as long.
+
+The second round's extraction reads the routed database:
+
+::
+
+   slow setup WNS  -155.3 ps, TNS  -5280.5 ps; hold WNS    18.6 ps, TNS      0.0 ps
+   typical setup WNS    78.7 ps, TNS      0.0 ps; hold WNS     8.8 ps, TNS      0.0 ps
+   fast setup WNS   142.3 ps, TNS      0.0 ps; hold WNS   -11.9 ps, TNS    -13.3 ps
+
+==================== ================ ====================
+Figure               After the swaps  After the first round
+==================== ================ ====================
+setup WNS at SS      -127.9 ps        -155.3 ps
+setup TNS at SS      -4.40 ns         -5.28 ns
+hold WNS at FF       -5.2 ps          -11.9 ps
+SLVT share           16.3%            16.6%
+cells                119,471          119,614
+==================== ================ ====================
+
+The round lost ground on both checks. A report on that database at SS
+(``report_checks``, our own session) puts the worst path from context 3's
+``busy`` to ``lane_row[22]``. It crosses the block on three placement
+buffers, whose stages take 48.5, 117.0 and 79.5 ps, and the capture
+register's clock arrives 64 ps before the launch register's. The next
+endpoints are ``lane_row[18]`` (-95.0 ps), ``lane_first[2]`` (-83.3 ps) and
+a run of ``lane_line`` bits between -82 and -60 ps, all of the classes that
+the earlier layout left after its rounds. The hold miss is on the write data
+of the history banks, ``bank_write_data[18]`` to bank 7 (-11.9 ps) and bank 4
+(-1.4 ps), where the repair's estimate had +8 ps. On the layout of
+``dfb5959`` the first round was also a loss (-96.9 to -97.9 ps), and the
+second and third rounds, with estimates for new nets and clock delays, won
+back 80 ps (``eco-rounds.rst``, ``eco-round-skew.rst``).
+
+The second round's setup session started from 698 endpoints that fail with
+its margin and was still running when the flow was stopped. Its routing
+session, the third round, the final stage and ``make signoff`` have not been
+run on the mended RTL.

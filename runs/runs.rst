@@ -52,6 +52,7 @@ Run                                Contexts  Stage        WNS (ps)  TNS (ns)   H
 ``port-reset-credit``              12        global route -155.6    -14.14     14.9  0        \-     119,540    16,498
 ``port-reset-credit`` (second)     12        global route -126.2    -18.62     13.9  0        \-     119,471    16,497
 ``port-reset-credit`` (routed)     12        detailed     -127.9    -4.40      -5.2  \-       0      119,471    16,497
+``port-reset-credit`` (round 1)    12        detailed     -155.3    -5.28      -11.9 \-       0      119,614    16,516
 ================================== ========= ============ ========= ========== ===== ======== ====== ========== ============
 
 The records:
@@ -145,5 +146,5 @@ The records:
   extra credit of a send, the tests that fail on the RTL before the fix, and
   the layout of the mended RTL from an empty build folder, built twice
   through global route on two hosts, the full route that follows a
-  congested incremental route, and the second build's detailed route and
-  threshold swaps.
+  congested incremental route, and the second build's detailed route,
+  threshold swaps and first ECO round.
