@@ -283,7 +283,21 @@ of the history banks, ``bank_write_data[18]`` to bank 7 (-11.9 ps) and bank 4
 second and third rounds, with estimates for new nets and clock delays, won
 back 80 ps (``eco-rounds.rst``, ``eco-round-skew.rst``).
 
-The second round's setup session started from 698 endpoints that fail with
-its margin and was still running when the flow was stopped. Its routing
-session, the third round, the final stage and ``make signoff`` have not been
-run on the mended RTL.
+The second round's setup session (2,861 s) added 18 slew buffers, then
+repaired setup from 698 endpoints that fail with its margin and reached
+-40.0 ps at estimate (340 endpoints, 304 cells resized, 97 buffers, 8
+clones). It then failed at the close of its incremental global route, and
+wrote no database:
+
+::
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Error: eco_setup_round.tcl, 60 GRT-0116
+
+The incremental route is there because a resize on a database that the
+router has written crashed the session without it. On the layout of
+``dfb5959`` it closed without congestion. Where the congestion lies has not
+been looked at, and the stage needs a fix before the round can go on. Its
+routing session, the third round, the final stage and ``make signoff`` have
+not been run on the mended RTL.

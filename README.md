@@ -62,8 +62,10 @@ Changes since the freeze, each with its report:
 
 The current RTL is that of `b972050`. Its layout has been built through the
 detailed route, the threshold swaps and the first ECO round
-(`runs/port-reset-credit.rst`), and the second and third rounds, the final
-stage and sign-off have not been run on it. The RTL
+(`runs/port-reset-credit.rst`). The second round's setup session failed
+on congestion at the close of its incremental global route, and that
+round's routing, the third round, the final stage and sign-off have not been
+run on it. The RTL
 before it (that of `dfb5959`) is routed without violations and taken through
 the ECOs, the final stage and the sign-off command with every group by `make
 signoff` (`runs/eco-round-skew.rst`), and the routed figures below are that
