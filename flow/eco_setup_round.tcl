@@ -5,12 +5,17 @@ source flow/common.tcl
 
 read_libraries
 read_db $build/5_eco.odb
+set block [ord::get_db_block]
 read_constraints $sdc_file
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
 set_dont_use {SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL}
 set_propagated_clock [all_clocks]
+
+# Route guides off
+source flow/route_guides.tcl
+take_route_guides_off $block
 
 # Estimates for new and changed nets
 # In the first round the clones and buffers of the repair had no parasitics,
@@ -48,16 +53,12 @@ proc cell_masters {} {
 
 set before [slow_summary]
 set masters_before [cell_masters]
+set pins_before [net_pins $block]
 
 # Repairs
-# The incremental global route starts ahead of the repairs. On a database
-# that the router has written, without it, the first resize stopped the
-# session with signal 11 in the global router's callback (three tries).
-global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 set after_slew [slow_summary]
 repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_last_gasp
-global_route -end_incremental
 
 set resized 0
 set added 0
@@ -79,6 +80,14 @@ foreach channel [list stdout $summary] {
   puts $channel "After the setup repair: [slow_summary]"
   puts $channel "Cells resized or swapped: $resized"
   puts $channel "Cells added: $added"
+}
+close $summary
+
+# Route guides back
+set changed_nets [put_route_guides_back $block $build/5_eco.odb $pins_before $reports/eco_setup_congestion.rpt]
+set summary [open $reports/eco_setup.rpt a]
+foreach channel [list stdout $summary] {
+  puts $channel "Nets changed or new, routed globally: $changed_nets"
 }
 close $summary
 write_db $build/5_eco_setup.odb

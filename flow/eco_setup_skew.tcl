@@ -14,17 +14,8 @@ set_dont_use {SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL}
 set_propagated_clock [all_clocks]
 
 # Route guides off
-# On the second round's routed database the repairs stopped in the global
-# router, with GRT-0703 (no segment at a pin) inside an incremental route and
-# with signal 11 in its callback without one. With the guides taken off and
-# no incremental route they run. The guides go back at the end of the
-# session.
-set guides_before 0
-foreach net [$block getNets] {
-  incr guides_before [llength [$net getGuides]]
-  $net clearGuides
-}
-puts "Route guides taken off: $guides_before"
+source flow/route_guides.tcl
+take_route_guides_off $block
 
 # Estimates for new and changed nets, as in the second round
 set scene [sta::cmd_scene]
@@ -50,21 +41,6 @@ proc cell_masters {} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   return $masters
-}
-
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
 }
 
 set before [slow_summary]
@@ -229,63 +205,7 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_b
   -fields {slew cap fanout} -digits 1 > $reports/eco_setup_skew_timing.rpt
 
 # Route guides back
-# Nets whose pins are unchanged get their guides back from the round's
-# starting database. Changed and new nets lose their wires, and a global
-# route on the routed database routes only those, so that every net reaches
-# the routing ECO with a guide.
-set tech [ord::get_db_tech]
-set start_db [odb::dbDatabase_create]
-odb::read_db $start_db $build/5_eco.odb
-set start_block [[$start_db getChip] getBlock]
-set layers {}
-foreach layer [$tech getLayers] {
-  dict set layers [$layer getName] $layer
-}
-
-set pins_after [net_pins $block]
-set guides_back 0
-set changed_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [dict get $pins_after $name]} {
-    if {[$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed_nets
-    continue
-  }
-  set start_net [$start_block findNet $name]
-  foreach guide [$start_net getGuides] {
-    set via_layer [$guide getViaLayer]
-    if {$via_layer != "NULL"} {
-      set via_layer [dict get $layers [$via_layer getName]]
-    }
-    set copy [odb::dbGuide_create $net [dict get $layers [[$guide getLayer] getName]] $via_layer \
-      [$guide getBox] [$guide isCongested]]
-    $copy setIsJumper [$guide isJumper]
-    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-    incr guides_back
-  }
-}
-odb::dbDatabase_destroy $start_db
-puts "Route guides put back: $guides_back; nets changed or new: $changed_nets"
-
-global_route
-set unguided {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {[llength [$net getGuides]] == 0} {
-    lappend unguided [$net getName]
-  }
-}
-if {[llength $unguided] > 0} {
-  error "nets without a route guide: [llength $unguided] ([lrange $unguided 0 9])"
-}
+set changed_nets [put_route_guides_back $block $build/5_eco.odb $pins_before $reports/eco_setup_congestion.rpt]
 
 set summary [open $reports/eco_setup.rpt w]
 foreach channel [list stdout $summary] {

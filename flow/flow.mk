@@ -125,7 +125,7 @@ $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco.spef: $$(call flow_stamp,flow/eco_ex
 	  bash -c "cd $(call eco_folder,$(1)) && $$(FLOW_OPENROAD) flow/eco_extract.tcl" > $(FLOW_LOGS)/eco_extract_$(1).log 2>&1 \
 	  || { tail -40 $(FLOW_LOGS)/eco_extract_$(1).log; exit 1; }
 
-$(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco_setup.odb: $$(call flow_stamp,flow/$(3).tcl flow/common.tcl \
+$(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco_setup.odb: $$(call flow_stamp,flow/$(3).tcl flow/common.tcl flow/route_guides.tcl \
     $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco.odb $(call eco_folder,$(1))/$(FLOW_BUILD)/5_eco.spef $(FLOW_SDC))
 	/usr/bin/time -f "$(3) $(1): %e s" -a -o $(FLOW_LOGS)/times.txt \
 	  bash -c "cd $(call eco_folder,$(1)) && $$(FLOW_OPENROAD) flow/$(3).tcl" > $(FLOW_LOGS)/$(3)_$(1).log 2>&1 \
