@@ -295,9 +295,117 @@ wrote no database:
    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
    Error: eco_setup_round.tcl, 60 GRT-0116
 
-The incremental route is there because a resize on a database that the
-router has written crashed the session without it. On the layout of
-``dfb5959`` it closed without congestion. Where the congestion lies has not
-been looked at, and the stage needs a fix before the round can go on. Its
-routing session, the third round, the final stage and ``make signoff`` have
-not been run on the mended RTL.
+The incremental route had been put in because a resize on a database that
+the router has written crashed the session without one. On the layout of
+``dfb5959`` it closed without congestion. Where it found congestion here was
+not looked at.
+
+Second ECO round
+----------------
+
+The third round's script already took every route guide off before its
+repairs and put the guides of unchanged nets back afterwards, with a global
+route of only the changed and new nets on the routed database. The second
+round's setup session now does the same (``8046827``, with the steps in
+``flow/route_guides.tcl`` for both rounds). The same make command went on
+from the second round's extraction, with a CI rehearsal beside the setup
+session (pass, 65 minutes).
+
+================= ========= ================================================
+Stage             Time (s)  Note
+================= ========= ================================================
+setup, 2          2,651     -40.0 ps at estimate; 376 nets routed globally
+routing ECO, 2    7,247     0 violations, no antenna violation, one session
+extraction, 3     702       -68.3 ps, TNS -1.81 ns at SS; hold met
+setup (skew), 3   307       -38.7 ps at estimate, 17 endpoints
+================= ========= ================================================
+
+The setup session made the same repairs as the one that failed (18 slew
+buffers, then 304 resizes, 97 buffers, 8 clones and 90 pin swaps, -40.0 ps
+and TNS -0.78 ns at estimate), and the global route of the 376 changed and
+new nets closed without error. In the routing session the slew repair added
+one buffer on 9 nets, and the hold repair at SS, TT and FF took the 9
+failing endpoints (worst -11.9 ps, ``bank_write_data[18]`` into history
+bank 7) to +8.2 ps with 9 buffers. 205 cells were new or moved and 1,112
+nets went back to the router, 471 of them scan enable nets. The router went
+14,273, 1,671, 942, 33, 6, 4, 4 and 0 violations in 6,498 s, with a peak of
+47.8 GB, and no pin lacked an access point. The third round's extraction
+reads the result:
+
+::
+
+   slow setup WNS   -68.3 ps, TNS  -1805.5 ps; hold WNS    18.6 ps, TNS      0.0 ps
+   typical setup WNS   100.7 ps, TNS      0.0 ps; hold WNS    11.9 ps, TNS      0.0 ps
+   fast setup WNS   142.4 ps, TNS      0.0 ps; hold WNS     8.1 ps, TNS      0.0 ps
+
+==================== ================ ================ ================
+Figure               After the swaps  After round 1    After round 2
+==================== ================ ================ ================
+setup WNS at SS      -127.9 ps        -155.3 ps        -68.3 ps
+setup TNS at SS      -4.40 ns         -5.28 ns         -1.81 ns
+hold WNS, worst      -5.2 ps (FF)     -11.9 ps (FF)    +8.1 ps (FF)
+==================== ================ ================ ================
+
+The second round won 87 ps in setup where the estimate had promised 115,
+and it cleared hold at every corner. The third round's setup session put 67
+delay buffers on 48 clock leaf nets in front of capture registers whose own
+outputs have room (the lane selection's ``lane_line``, ``lane_row`` and
+``lane_first`` registers, the scheduler's ``read_granted`` registers and
+registers in contexts 5, 6, 9 and 10), which took the estimate to -39.7 ps
+and 22 endpoints. 17 threshold swaps then gave -38.7 ps and 17 endpoints,
+worst from context 3's ``check_failed`` to ``lane_line[97]``. 119 nets were
+changed or new and were routed globally.
+
+Third ECO round and final stage
+-------------------------------
+
+The same make command routed the third round, routed open nets and wrote
+the final database.
+
+================= ========= ================================================
+Stage             Time (s)  Note
+================= ========= ================================================
+routing ECO, 3    5,407     0 violations, no antenna violation, one session
+open nets         31        no net without a wire
+final             1,020     -43.0 ps, TNS -0.35 ns at SS; hold met
+================= ========= ================================================
+
+The delay buffers of the third round made hold fail on the shift paths into
+the delayed registers, so the routing session's hold repair found 35
+endpoints (worst -30.3 ps, the scan input of ``lane_row[19]``) and took
+them to +8.1 ps with 47 buffers. 116 cells were new or moved and 700 nets
+went back to the router, 471 of them scan enable nets. The router went
+11,067, 1,329, 602, 11, 1, 1 and 0 violations in 4,879 s, with a peak of
+47.8 GB. The final stage's report on its own extraction:
+
+::
+
+   Standard cells (buffers included): 119861, 16543.2 um2
+   Vt mix: LVT 25081, RVT 74700, SLVT 20080 (16.8% SLVT)
+   slow setup WNS   -43.0 ps, TNS   -349.1 ps; hold WNS    19.1 ps, TNS      0.0 ps
+   typical setup WNS   100.5 ps, TNS      0.0 ps; hold WNS    12.2 ps, TNS      0.0 ps
+   fast setup WNS   142.3 ps, TNS      0.0 ps; hold WNS     3.8 ps, TNS      0.0 ps
+   core_clk slow registers 13193 clock pins, arrival 372.3 to 472.5 ps, mean 403.0, spread 100.2
+
+==================== ================ ================ ================ ================
+Figure               After the swaps  After round 1    After round 2    Final
+==================== ================ ================ ================ ================
+setup WNS at SS      -127.9 ps        -155.3 ps        -68.3 ps         -43.0 ps
+setup TNS at SS      -4.40 ns         -5.28 ns         -1.81 ns         -0.35 ns
+hold WNS, worst      -5.2 ps (FF)     -11.9 ps (FF)    +8.1 ps (FF)     +3.8 ps (FF)
+SLVT share           16.3%            16.6%            \-               16.8%
+cells                119,471          119,614          \-               119,861
+==================== ================ ================ ================ ================
+
+The worst path runs from context 3's ``check_failed`` (clocked at
+406.1 ps) to ``lane_line[97]`` (clocked at 348.8 ps), so the capture clock
+comes 57 ps early, and the next is ``lane_line[126]`` (-42.6 ps) from the
+same register. Then come ``read_granted_two[2]`` (-33.0 ps) and
+``read_granted_two[9]`` (-27.1 ps) from context 3's ``busy``, and
+``lane_line[137]`` (-28.0 ps). These are the classes that the RTL of
+``dfb5959`` left after its rounds (-17.4 ps). Setup is still open, and
+``make signoff`` has not been run on this database.
+
+.. image:: port-reset-credit.png
+
+The unit map of the final database (``make final-picture``).

@@ -53,6 +53,8 @@ Run                                Contexts  Stage        WNS (ps)  TNS (ns)   H
 ``port-reset-credit`` (second)     12        global route -126.2    -18.62     13.9  0        \-     119,471    16,497
 ``port-reset-credit`` (routed)     12        detailed     -127.9    -4.40      -5.2  \-       0      119,471    16,497
 ``port-reset-credit`` (round 1)    12        detailed     -155.3    -5.28      -11.9 \-       0      119,614    16,516
+``port-reset-credit`` (round 2)    12        detailed     -68.3     -1.81      8.1   \-       0      119,745    16,534
+``port-reset-credit`` (final)      12        final        -43.0     -0.35      3.8   \-       0      119,861    16,543
 ================================== ========= ============ ========= ========== ===== ======== ====== ========== ============
 
 The records:
@@ -147,4 +149,6 @@ The records:
   the layout of the mended RTL from an empty build folder, built twice
   through global route on two hosts, the full route that follows a
   congested incremental route, and the second build's detailed route,
-  threshold swaps and first ECO round.
+  threshold swaps and three ECO rounds, with the second round's setup
+  session moved from an incremental global route to the third round's
+  handling of the route guides, and the final stage.

@@ -8,7 +8,7 @@ recorded stream, replays that stream to the L2 as prefetches, paced by the
 demand that the core has consumed. It is one flat block, `frontage_ipf`, in
 ASAP7 at 1.1 GHz, built once and stamped 64 times on the server die.
 
-![Routed RTL of `dfb5959` by unit after the third ECO round: the ten SRAMs, each unit's cells in its own colour, and the M8 and M9 supply straps](runs/eco-round-skew.png)
+![Routed RTL of `b972050` by unit after the third ECO round and the final stage: the ten SRAMs, each unit's cells in its own colour, and the M8 and M9 supply straps (`make final-picture`)](runs/port-reset-credit.png)
 
 The specification is `doc/plan.rst` (function, microarchitecture, sizes,
 floorplan, grid and clocking) with `doc/interface.rst` (ports, registers and
@@ -61,15 +61,13 @@ Changes since the freeze, each with its report:
   keeps the outline.
 
 The current RTL is that of `b972050`. Its layout has been built through the
-detailed route, the threshold swaps and the first ECO round
-(`runs/port-reset-credit.rst`). The second round's setup session failed
-on congestion at the close of its incremental global route, and that
-round's routing, the third round, the final stage and sign-off have not been
-run on it. The RTL
-before it (that of `dfb5959`) is routed without violations and taken through
-the ECOs, the final stage and the sign-off command with every group by `make
-signoff` (`runs/eco-round-skew.rst`), and the routed figures below are that
-layout's.
+detailed route, the threshold swaps, three ECO rounds and the final stage
+with the flow of `8046827` (`runs/port-reset-credit.rst`), and `make
+signoff` has not been run on it. The RTL before it (that of `dfb5959`) is
+routed without violations and taken through the ECOs, the final stage and
+the sign-off command with every group by `make signoff`
+(`runs/eco-round-skew.rst`), and the routed figures below that name
+`88dbc9b` are that layout's.
 
 ## Targets and results
 
@@ -92,12 +90,12 @@ name `f5d86c5`, `56c4abf` or `d6dce19` come from the runs before.
 | Trigger-to-prefetch latency | at most 8 cycles | 8 | testbench `latency`, `5f894c0` |
 | Core clock at SS with 5% OCV, placed, current RTL | 909 ps, within 45 ps at placement | WNS +5.1 ps, no failing endpoint, ideal clocks; -31.1 ps (TNS -0.37 ns) after the tree | `runs/port-reset-credit.rst`, `b972050` with the flow of `88dbc9b` |
 | Core clock at SS after the tree and global route | no negative slack | current RTL: -31.1 ps (TNS -0.37 ns) after the tree, -126.2 ps (TNS -18.62 ns) after global route with the flow of `80a5bd6` (open); RTL of `dfb5959`: -53.4 ps after the tree and -131.7 ps (TNS -80.3 ns) after global route with its first flow, -45.2 ps (TNS -0.28 ns) after the tree with the SLVT tree and swaps | `runs/port-reset-credit.rst`, `b972050`; `runs/route-dr24.rst`, `dfb5959`; `runs/clock-tree-slvt-buffers.rst`, `cd9fc7c` |
-| Core clock at SS, routed, current RTL | no negative slack | -149.9 ps (TNS -18.24 ns) after the detailed route, -127.9 ps (TNS -4.40 ns) after the threshold swaps, -155.3 ps (TNS -5.28 ns) after the first ECO round, worst from context 3's `busy` to `lane_row[22]`; hold -11.9 ps at FF after that round, on the history banks' write data (open) | `runs/port-reset-credit.rst`, `b972050` with the flow of `80a5bd6` |
+| Core clock at SS, routed, current RTL | no negative slack | -149.9 ps (TNS -18.24 ns) after the detailed route, -127.9 ps (TNS -4.40 ns) after the threshold swaps, -155.3 ps (TNS -5.28 ns) after the first ECO round, -68.3 ps (TNS -1.81 ns) after the second, -43.0 ps (TNS -0.35 ns) in the final stage's report after the third, worst from context 3's `check_failed` to `lane_line[97]`; hold +3.8 ps worst, at FF (open) | `runs/port-reset-credit.rst`, `b972050` with the flow of `8046827` |
 | Core clock at SS, routed, RTL of `dfb5959` | no negative slack | -130.8 ps (TNS -27.8 ns) after the route, -96.9 ps (TNS -8.48 ns, 496 endpoints) after the threshold swaps (`d6dce19`), -97.9 ps (TNS -5.22 ns, 285 endpoints) after the first ECO round (`56c4abf`), -36.5 ps (TNS -0.87 ns, 109 endpoints) after the second (`f5d86c5`), -17.4 ps (TNS -0.10 ns, 16 endpoints) after the third, which delays the clock of 92 capture registers; worst from context 10's `busy` to `lane_line[52]` (open) | `runs/route-rebuild.rst`, `runs/eco-setup-route.rst`, `runs/eco-rounds.rst`, `runs/eco-round-skew.rst`, `make signoff` at `88dbc9b` |
 | Hold, routed, RTL of `dfb5959`, every corner | no negative slack | +5.8 ps worst over SS, TT and FF, both modes | `runs/eco-round-skew.rst`, `88dbc9b` |
 | Slew, routed, RTL of `dfb5959` | at most 320 ps | no pin over at SS, TT and FF, worst 304.0 ps at SS (8 pins over after the first ECO round, 60, 37 and 66 before it) | `runs/eco-round-skew.rst`, `88dbc9b` |
 | Clock port skew | at most 45.5 ps (core_clk) | 18.0 ps at SS; insertion 381.4 ps, skew 88.0 ps | `runs/eco-round-skew.rst`, `88dbc9b` |
-| Detailed routing | no violations | current RTL: 0 router violations, no antenna violation (3 h 20 min on twelve threads, peak 45.9 GB, `a600b99`), and 0 after the first ECO round's routing (a session of 2 h 9 min stopped by a pin without an access point, then one of 2 h 35 min); RTL of `dfb5959`: 0 router violations, no antenna violation (1 h 59 min on twelve threads, peak 43.3 GB, `d6dce19`); each ECO round's routing 0 violations in 48 to 68 minutes; DRC and LVS pass after the third round | `runs/port-reset-credit.rst`, `runs/route-rebuild.rst`, `runs/eco-rounds.rst`, `runs/eco-round-skew.rst`, `88dbc9b` |
+| Detailed routing | no violations | current RTL: 0 router violations, no antenna violation (3 h 20 min on twelve threads, peak 45.9 GB, `a600b99`), 0 after the first ECO round's routing (a session of 2 h 9 min stopped by a pin without an access point, then one of 2 h 35 min), 0 after the second (2 h 1 min) and 0 after the third (1 h 30 min); RTL of `dfb5959`: 0 router violations, no antenna violation (1 h 59 min on twelve threads, peak 43.3 GB, `d6dce19`); each ECO round's routing 0 violations in 48 to 68 minutes; DRC and LVS pass after the third round | `runs/port-reset-credit.rst`, `runs/route-rebuild.rst`, `runs/eco-rounds.rst`, `runs/eco-round-skew.rst`, `88dbc9b` |
 | Placed cells | about 110,000 at 12 contexts (first estimate 50,000, corrected); sign-off size check | 110,831 placed and 118,034 routed with the trees and hold buffers (`dfb5959`); 121,222 routed (freeze); size check passes at 111,928 synthesized cells (freeze) | `runs/route-dr24.rst`, `runs/route-eco-dr24.rst`, `runs/signoff-routed.rst` |
 | Outline | 1.5:1 at 52% | core 250.29 x 166.86 um, die 256.77 x 171.18 um, 51.9% at the start | `make check-final`, `runs/signoff-routed.rst` |
 | SLVT share | at most 25% | 17.2% of 119,093 standard cells after the third ECO round | `make check-final`, `88dbc9b` |
@@ -124,9 +122,11 @@ run on the routed design.
 Open (what the sign-off command judges as a miss is listed in
 `signoff/pending`):
 
-- Setup timing. The current RTL misses by 155.3 ps at SS (TNS -5.28 ns)
-  after the first ECO round, 27 ps more than before it, and by 11.9 ps in
-  hold at FF (`runs/port-reset-credit.rst`). The routed RTL of
+- Setup timing. The current RTL misses by 43.0 ps at SS (TNS -0.35 ns)
+  in the final stage's report after three ECO rounds, from context 3's
+  `check_failed` and `busy` into `lane_line` and `read_granted_two`
+  registers. Hold is met at every corner (`runs/port-reset-credit.rst`).
+  The routed RTL of
   `dfb5959` misses by 17.4 ps at SS (TNS
   -0.10 ns, 16 endpoints) after a third ECO round on the routed database
   (`runs/eco-round-skew.rst`). That round delays the clock of 92 registers
