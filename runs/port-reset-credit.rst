@@ -409,3 +409,39 @@ same register. Then come ``read_granted_two[2]`` (-33.0 ps) and
 .. image:: port-reset-credit.png
 
 The unit map of the final database (``make final-picture``).
+
+Sign-off groups on the final database
+-------------------------------------
+
+Two runs of the sign-off command with ``--only`` read the final database
+at ``08c511c`` (``slack``, and ``power,ir``, each with its own output
+folder and four cores). They are no sign-off, and ``make signoff`` has not
+been run on this database.
+
+::
+
+   fail setup/func/SS: -0.042973 ns (at least 0), u_replay_scheduler.gen_context[3].u_context.check_failed$_SDFFE_PP0P_/QN to u_replay_scheduler.lane_line[97]$_DFF_P_/D; 18 of 28253 endpoints miss, by 0.3491 ns in all
+   figures: period_ns=0.909 setup_slack_ns=-0.042973 hold_slack_ns=0.003814
+   PASS  power        4 of 4 items passed, 899 s
+   PASS  ir           2 of 2 items passed, 1716 s
+
+The power is taken over the workload's window (2,741 to 6,464 ns), in
+which every context is busy in 95.9% of the cycles
+(``workload-every-context-busy.rst``). ``make power-groups`` on that run:
+
+========== ======== ======
+Group      mW       Share
+========== ======== ======
+SRAMs      15.03    18.8%
+clock      23.37    29.3%
+registers  16.75    21.0%
+logic      24.30    30.4%
+leakage    0.34     0.4%
+total      79.80
+========== ======== ======
+
+Against the earlier program on the RTL of ``dfb5959`` (68.0 mW), the clock
+rises from 18.7 to 23.4 mW, the registers from 13.5 to 16.8 mW and the
+logic from 20.5 to 24.3 mW, while the SRAMs stay at their stated figures.
+The static drop at this power is 7.15 mV (1.02%) on VDD and 7.46 mV
+(1.07%) on VSS, against 2.4% at the workload's power.
