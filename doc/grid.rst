@@ -81,31 +81,27 @@ Each SRAM then draws its stated power plus the switching of its pins.
 
 At 1.25 times we hold each SRAM at its stated power. ``make ir-maps`` scales
 the drop of the sign-off run and solves, on the same grid and sources, the drop
-of the SRAMs' share beyond their stated power (4.04 mW in all,
+of the SRAMs' share beyond their stated power (4.09 mW in all,
 ``scripts/ir_sram.tcl``). It then subtracts that drop node by node. The figures
-come from the sign-off run within ``make signoff`` at ``88dbc9b``
-(``runs/eco-round-skew.rst``) and from ``make ir-maps`` on its voltage files.
-That run used the earlier workload program, in which every context was busy in
-only 19.6% of the cycles that sign-off averaged over, so the figures are below
-the specified load. The program now keeps every context busy in 95.9% of its
-steady window, over which sign-off takes the power
-(``runs/workload-every-context-busy.rst``), and the figures have not been
-taken again on it.
+come from a run of the sign-off command's power and IR groups on the final
+database of ``b972050`` at ``08c511c``, and from ``make ir-maps`` on its
+voltage files (``runs/port-reset-credit.rst``). The workload keeps every
+context busy in 95.9% of its window, over which sign-off takes the power
+(``runs/workload-every-context-busy.rst``).
 
 ==== ================== ============== ============ =============================
-Rail Workload (68.0 mW) 1.25 times     Margin to 3% Worst node at 1.25 times (um)
+Rail Workload (79.8 mW) 1.25 times     Margin to 3% Worst node at 1.25 times (um)
 ==== ================== ============== ============ =============================
-VDD  5.52 mV, 0.79%     6.80 mV, 0.97% 2.03 points  (194.0, 96.9)
-VSS  6.56 mV, 0.94%     8.17 mV, 1.17% 1.83 points  (250.5, 87.5)
+VDD  7.15 mV, 1.02%     8.73 mV, 1.25% 1.75 points  (151.0, 64.5)
+VSS  7.46 mV, 1.07%     9.30 mV, 1.33% 1.67 points  (251.5, 102.1)
 ==== ================== ============== ============ =============================
 
-The worst VDD node is the supply pin of the clock buffer
-``clkbuf_6_51__f_core_clk_regs`` and the worst VSS node that of the clock
-buffer ``clkbuf_leaf_233_core_clk_regs`` near the east edge, both in the
-east half of the block. The maps ``runs/ir-map-vdd.png`` and
-``runs/ir-map-vss.png`` show the worst drop in each 1.6 um square on a scale
-from zero to the limit. They mark the worst node with a cross and give the
-figures above.
+The worst VDD node is the supply pin of the clock tree's dummy load
+``clkload667`` and the worst VSS node that of ``clkload378`` at the east
+edge. The maps ``runs/port-reset-credit-ir-vdd.png`` and
+``runs/port-reset-credit-ir-vss.png`` show the worst drop in each 1.6 um
+square on a scale from zero to the limit. They mark the worst node with a
+cross and give the figures above.
 
 The drop is measured from the bump pads, which the analysis treats as ideal.
 It therefore covers the block's grid from M9 down to the cell rails. The
@@ -115,7 +111,7 @@ Why the straps stay as sized
 ----------------------------
 
 The grid was sized once for margin, and we keep it. Even the worst rail at
-1.25 times the workload's power leaves about three fifths of the limit unused
+1.25 times the workload's power leaves more than half of the limit unused
 (table above), and the grid is not what limits the block.
 
 The M8 and M9 straps are set by the bumps rather than by current. Every pad

@@ -318,8 +318,8 @@ Supply
 ------
 
 The grid, its bump feed points and its drop are in Frontage-IPF power grid.
-The block's static drop at 1.25 times the workload's power is 0.97% on VDD
-and 1.17% on VSS of 0.70 V, measured from ideal bump pads. It rests on an
-earlier workload program with every context busy in only 19.6% of the cycles,
-below the specified load (Frontage-IPF power grid, Static drop). The drop in the
+The block's static drop at 1.25 times the workload's power is 1.25% on VDD
+and 1.33% on VSS of 0.70 V, measured from ideal bump pads, with every context
+busy in 95.9% of the workload's window (Frontage-IPF power grid, Static
+drop). The drop in the
 bumps, the package and the die's supply comes on top of it.

@@ -445,3 +445,16 @@ rises from 18.7 to 23.4 mW, the registers from 13.5 to 16.8 mW and the
 logic from 20.5 to 24.3 mW, while the SRAMs stay at their stated figures.
 The static drop at this power is 7.15 mV (1.02%) on VDD and 7.46 mV
 (1.07%) on VSS, against 2.4% at the workload's power.
+
+``make ir-maps`` on that run's voltage files, with each SRAM held at its
+stated power at 1.25 times (4.09 mW of the SRAMs' share beyond it taken
+off node by node):
+
+::
+
+   PASS VDD: 8.73 mV, 1.25% of 0.700 V at 1.25x (limit 3%, margin 1.75 points), at clkload667/VDD (151.038, 64.53), 706939 nodes, map build/ir_maps/VDD.png
+   PASS VSS: 9.30 mV, 1.33% of 0.700 V at 1.25x (limit 3%, margin 1.67 points), at clkload378/VSS (251.532, 102.06), 706939 nodes, map build/ir_maps/VSS.png
+
+The maps are ``port-reset-credit-ir-vdd.png`` and
+``port-reset-credit-ir-vss.png``. The drop at 1.25 times rose from 0.97%
+and 1.17% with the earlier program to 1.25% and 1.33%.

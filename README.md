@@ -99,7 +99,7 @@ name `f5d86c5`, `56c4abf` or `d6dce19` come from the runs before.
 | Placed cells | about 110,000 at 12 contexts (first estimate 50,000, corrected); sign-off size check | 110,831 placed and 118,034 routed with the trees and hold buffers (`dfb5959`); 121,222 routed (freeze); size check passes at 111,928 synthesized cells (freeze) | `runs/route-dr24.rst`, `runs/route-eco-dr24.rst`, `runs/signoff-routed.rst` |
 | Outline | 1.5:1 at 52% | core 250.29 x 166.86 um, die 256.77 x 171.18 um, 51.9% at the start | `make check-final`, `runs/signoff-routed.rst` |
 | SLVT share | at most 25% | 17.2% of 119,093 standard cells after the third ECO round | `make check-final`, `88dbc9b` |
-| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | current RTL, workload with every context busy in 95.9% of its window, 79.8 mW: 1.02% VDD and 1.07% VSS at that power (`signoff run --only power,ir`, no sign-off); RTL of `dfb5959` with the earlier program (every context busy in 19.6% of the run): 0.97% VDD and 1.17% VSS at 1.25 times with each SRAM at its stated power | `runs/port-reset-credit.rst`, `08c511c`; `runs/eco-round-skew.rst`, `make ir-maps`, `88dbc9b` |
+| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | current RTL, workload with every context busy in 95.9% of its window, 79.8 mW: 1.02% VDD and 1.07% VSS at that power; 1.25% VDD and 1.33% VSS at 1.25 times with each SRAM at its stated power (sign-off's power and IR groups alone, no sign-off) | `runs/port-reset-credit.rst`, `make ir-maps`, `08c511c` |
 | Hand-off views | the abstract's port timing equals the block's | 0.0 ps at SS and FF on 1,178 figures each, to the comparison's 0.1 ps; `core_rst_n` 27 ps pessimistic | `runs/eco-round-skew.rst`, `make handoff-check`, `88dbc9b` |
 | Scan shift through every chain | every chain shifts | 16 chains of 13,707 flops on the routed netlist | `make scan-shift`, `88dbc9b` |
 | Sign-off | SIGNOFF PASS | not reached: SIGNOFF OPEN, 28 checks passing and slack open (record written by the run) | `runs/eco-round-skew.rst`, `make signoff` at `88dbc9b` |
@@ -145,9 +145,9 @@ Open (what the sign-off command judges as a miss is listed in
   alone (`runs/workload-every-context-busy.rst`). On the final database of
   the current RTL a partial sign-off run gives 79.8 mW (68.0 mW with the
   earlier program) and a static drop of 1.02% on VDD and 1.07% on VSS at
-  that power (`runs/port-reset-credit.rst`). `make signoff` and the drop at
-  1.25 times with each SRAM at its stated power (`make ir-maps`) have not
-  been run on it.
+  that power, 1.25% and 1.33% at 1.25 times with each SRAM at its stated
+  power (`make ir-maps`, `runs/port-reset-credit.rst`). `make signoff` has
+  not been run on it.
 - The prefetch rate has little margin (DR-24, fixed in the scheduler at
   `dfb5959`). With the workload that keeps every context busy, the default
   seed gives 2,000 prefetches per 1,000 cycles, but three of seeds 0 to 199
